@@ -26,6 +26,9 @@ package wce_pkg;
   // enabled cycles from cycle 5 of a last step to the first result byte write
   localparam int TILE_RESULT_LATENCY = 0;
 
+  // enabled cycles from an activation read request to its rows at the aligner output
+  localparam int ACT_READ_LATENCY = 0;
+
   // streams
   localparam int STREAM_BITS = 128;
   localparam int RING_BITS = 32;
