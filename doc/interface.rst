@@ -281,7 +281,10 @@ follows:
      - done; the write is passed to the core
      - busy; the read is passed to the core and its data held when it returns
 
-So you read a core register by repeating the read until the status is done. A
+So you read a core register by repeating the read until the status is done.
+Held data is dropped when it is read or when its address is written, and it
+survives accesses to other addresses. The data beat of a response with status
+busy or status 2 is 0. A
 write answered done is executed in the core about 6 ``clk`` cycles and 3
 ``ring_clk`` cycles later. An access answered busy has no effect, and you send
 it again. A write to ``ID``, ``RING_STATUS`` or ``STATUS`` is answered done and
@@ -328,8 +331,10 @@ ring reset was asserted is lost.
 The stream handshake outputs are registers that the synchronized reset clears
 one cycle before the logic behind them, so no beat is taken or offered while
 that logic is in reset. In the first cycle after a reset ends the ports accept
-nothing until a job is started. The first ring frame after a ring reset may
-arrive in the first ``ring_clk`` cycle after the reset ends.
+nothing until a job is started. The ring node takes beats again from the
+fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises. A beat that arrives
+before then is dropped and has no effect, so hold ``ring_in_valid`` low for
+three ``ring_clk`` cycles after a ring reset.
 
 Where requests meet
 -------------------

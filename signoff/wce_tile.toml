@@ -1,0 +1,22 @@
+# Mersin-WCE tile: sign-off configuration
+include = "signoff/wce_tile.limits.toml"
+design = "designs/wce_tile.json"
+
+[files]
+synth = "build/wce_tile/1_synth.v"
+odb = "build/wce_tile/final.odb"
+gds = "build/wce_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wce_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wce_tile.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the scan ports with outputs tied low"
