@@ -188,9 +188,10 @@ gated capture register alone would lose or repeat a word. The clocks of the
 activation set being read therefore go through the same stall gate as the
 pipeline, since that set is never written while it is read. A kernel row is
 captured on the ungated clock in the cycle after its fetch, into the FIFO that
-the stalled pipeline pops. A fetch is issued only in an unstalled cycle and
-only when the FIFO has room, so a stall never replaces a row whose groups are
-still in use.
+the stalled pipeline pops. A fetch is issued only when the FIFO has room,
+and during a stall only when the FIFO is empty, so a stall never replaces a row
+whose groups are still in use. The second condition cannot be dropped, because
+the stall for a missing row clears only after that row has been fetched.
 
 Every macro sits behind a wrapper (``wce_sram_256x128``,
 ``wce_sram_256x256``). The kit's behavioural model ORs writes into old data, so

@@ -24,10 +24,10 @@ package wce_pkg;
   localparam int RESULT_BITS = 16 * PIXEL_BITS;
 
   // enabled cycles from cycle 5 of a last step to the first result byte write
-  localparam int TILE_RESULT_LATENCY = 0;
+  localparam int TILE_RESULT_LATENCY = 17;
 
   // enabled cycles from an activation read request to its rows at the aligner output
-  localparam int ACT_READ_LATENCY = 0;
+  localparam int ACT_READ_LATENCY = 4;
 
   // streams
   localparam int STREAM_BITS = 128;
