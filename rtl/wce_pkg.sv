@@ -24,7 +24,7 @@ package wce_pkg;
   localparam int RESULT_BITS = 16 * PIXEL_BITS;
 
   // enabled cycles from cycle 5 of a last step to the first result byte write
-  localparam int TILE_RESULT_LATENCY = 17;
+  localparam int TILE_RESULT_LATENCY = 18;
 
   // enabled cycles from an activation read request to its rows at the aligner output
   localparam int ACT_READ_LATENCY = 4;
