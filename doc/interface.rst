@@ -331,10 +331,10 @@ ring reset was asserted is lost.
 The stream handshake outputs are registers that the synchronized reset clears
 one cycle before the logic behind them, so no beat is taken or offered while
 that logic is in reset. In the first cycle after a reset ends the ports accept
-nothing until a job is started. The ring node takes beats again from the
-fourth rising ``ring_clk`` edge after ``ring_rst_n`` rises. A beat that arrives
-before then is dropped and has no effect, so hold ``ring_in_valid`` low for
-three ``ring_clk`` cycles after a ring reset.
+nothing until a job is started. The ring node drops beats sampled at the
+first two rising ``ring_clk`` edges after ``ring_rst_n`` rises, and at the third
+if its reset synchronizer resolves late. A dropped beat has no effect. Send the
+first beat after a ring reset to be sampled at the fourth edge or later.
 
 Where requests meet
 -------------------
