@@ -51,8 +51,9 @@ the outline, the tile pin count and the IR-drop split were recomputed and held.
      - With 864 groups (172 rows and 4 groups), a fixed five-cycle fetch
        shifts every weight of the next channel by one group.
      - high
-     - Group counts per channel. The next channel's first row is fetched when
-       the last valid group of the previous one is taken.
+     - Group counts per channel. Groups of the next channel follow directly,
+       and its first row is fetched from the other bank as soon as the row
+       FIFO has room.
      - ``test=workload`` (C = 16), ``test=stalls`` (C = 3 and C = 4)
    * - R6
      - A core reset while a ring write is in flight loses or replays it. A ring
@@ -100,8 +101,9 @@ the outline, the tile pin count and the IR-drop split were recomputed and held.
        gets group 4 of the wrong row.
      - high
      - Rows are captured into a two-row FIFO on the ungated clock and popped
-       only by the unstalled pipeline. Fetches are issued only in unstalled
-       cycles. This also serves a last row with one group (C = 4).
+       only by the unstalled pipeline. During a stall a fetch is issued only
+       into an empty FIFO, so no unused row is replaced. This also serves a
+       last row with one group (C = 4).
      - ``test=backpressure``, ``test=stalls``
    * - S2
      - A user who waits for a window's results before sending the next window

@@ -311,11 +311,13 @@ register crossing.
        ``CONTROL``, ``STATUS``, the set and bank states, the result readout,
        every tile's control state, and both halves of the register crossing
      - ``act_ready``, ``wgt_ready`` and ``res_valid`` are 0 from the third
-       rising ``clk`` edge after ``rst_n`` falls until the job is started again
+       rising ``clk`` edge after ``rst_n`` falls (the fourth if the
+       synchronizer resolves late) until the job is started again
    * - ``ring_rst_n``
      - the ring node and both halves of the register crossing
      - ``ring_out_valid`` is 0 from the third rising ``ring_clk`` edge after
-       ``ring_rst_n`` falls until a beat arrives after the reset ends
+       ``ring_rst_n`` falls (the fourth if the synchronizer resolves late)
+       until a beat arrives after the reset ends
 
 A core reset ends the job. Beats taken before it are lost, and results not yet
 sent are never sent. The core registers return to their reset values, so a job
