@@ -1,0 +1,32 @@
+# Tile abstract views
+
+source flow/common/stage.tcl
+source flow/tile/settings.tcl
+
+# Leave the spine drivers out, because write_timing_model would count them into every arc
+set tile_view 1
+
+# Load one corner alone, because with several loaded every view gets the slow clock-to-output
+set corner $::env(ABSTRACT_CORNER)
+set role [dict get {SS slow TT typical FF fast} $corner]
+set source $::env(ABSTRACT_SOURCE)
+open_stage $build/$source.odb $sdc $corner
+estimate_parasitics -placement
+
+# The top applies its own derates and uncertainty to every arc of the view, so take the tile's out
+unset_timing_derate
+set_clock_uncertainty 0 [get_clocks clk]
+
+# Count the clock tree into the arcs once there is one
+if {![string match {[1-5]_*} $source]} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+# Write the views
+file mkdir $build/abstract
+write_timing_model -library_name wce_tile_$role -cell_name wce_tile $build/abstract/wce_tile_$role.lib
+if {$role eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/wce_tile.lef
+}
+puts "abstract: $build/abstract/wce_tile_$role.lib from $source at $corner"

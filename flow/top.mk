@@ -1,0 +1,83 @@
+# Top flow
+
+TOP := $(BUILD)/wce_top
+TOP_THREADS := 8
+TOP_VT := LVT RVT SLVT
+TOP_RTL := rtl/wce_pkg.sv $(filter-out rtl/wce_pkg.sv rtl/wce_tile%,$(sort $(wildcard rtl/*.sv)))
+TOP_SDC := constraints/wce_top_func.sdc constraints/wce_top_shift.sdc
+TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
+TILE_ABSTRACT := $(TILE)/abstract/wce_tile.lef $(addprefix $(TILE)/abstract/wce_tile_,slow.lib typical.lib fast.lib)
+
+# The tile's views come from its placed database until it is routed
+TILE_ABSTRACT_SOURCE := 5_place
+
+.PHONY: top-synth tile-abstract top-floorplan top-pdn top-scan top-place top-ci
+
+top-synth: $(TOP)/1_synth.v
+tile-abstract: $(TILE_ABSTRACT)
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-scan: $(TOP)/4_scan.odb
+top-place: $(TOP)/5_place.odb
+
+top-ci: $(TOP)/5_place.odb
+	@echo "== top placed: $(TOP)/5_place.odb, picture $(TOP)/reports/5_place.png"
+
+# Synthesis
+# The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 is
+# barred because it has no scan twin.
+STAMP_top_synth := $(TOP_RTL) constraints/wce_top_func.sdc flow/top/config.mk flow/top.mk $(TILE_ABSTRACT)
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP))/orfs \
+	TOP_RTL="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath constraints/wce_top_func.sdc) TOP_VT="$(TOP_VT)" \
+	TILE_ABSTRACT_LEF=$(abspath $(TILE)/abstract/wce_tile.lef) TILE_ABSTRACT_LIB=$(abspath $(TILE)/abstract/wce_tile_slow.lib) \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+$(TOP)/1_synth.v: $(TILE_ABSTRACT) $(BUILD)/stamps/top_synth.sum
+	@echo "== top synthesis"
+	rm -rf $(TOP)/orfs
+	mkdir -p $(TOP)/reports
+	$(TOP_ORFS) do-yosys-canonicalize
+	$(TOP_ORFS) do-yosys
+	cp $(TOP)/orfs/reports/asap7/wce_top/base/synth_stat.txt $(TOP)/reports/1_synth_stat.txt
+	cp $(TOP)/orfs/logs/asap7/wce_top/base/1_2_yosys.log $(TOP)/reports/1_synth.log
+	cp $(TOP)/orfs/results/asap7/wce_top/base/1_2_yosys.v $@
+
+# Tile abstract, one openroad session for each corner
+STAMP_tile_abstract := flow/tile/abstract.tcl $(TILE_SDC) $(TILE_COMMON) flow/top.mk
+tile_abstract = @echo "== tile abstract at $(1)"; mkdir -p $(TILE)/reports; \
+	TILE=$(TILE) ABSTRACT_CORNER=$(1) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
+	openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	-log $(TILE)/reports/abstract_$(1).log flow/tile/abstract.tcl
+
+$(TILE)/abstract/wce_tile_slow.lib $(TILE)/abstract/wce_tile.lef &: $(TILE)/$(TILE_ABSTRACT_SOURCE).odb $(BUILD)/stamps/tile_abstract.sum
+	$(call tile_abstract,SS)
+
+$(TILE)/abstract/wce_tile_typical.lib: $(TILE)/$(TILE_ABSTRACT_SOURCE).odb $(BUILD)/stamps/tile_abstract.sum
+	$(call tile_abstract,TT)
+
+$(TILE)/abstract/wce_tile_fast.lib: $(TILE)/$(TILE_ABSTRACT_SOURCE).odb $(BUILD)/stamps/tile_abstract.sum
+	$(call tile_abstract,FF)
+
+# Tcl stages, each from the previous database
+top_stage = @echo "== top $(2)"; mkdir -p $(TOP)/reports; \
+	TOP=$(TOP) TILE=$(TILE) /usr/bin/time -f "$(2): %e s, %M kB" -a -o $(TOP)/reports/run_times.txt \
+	openroad -no_init -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/reports/$(1).log flow/top/$(2).tcl
+
+STAMP_top_floorplan := flow/top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON)
+STAMP_top_pdn := flow/top/pdn.tcl $(TOP_COMMON)
+STAMP_top_scan := flow/top/scan.tcl $(TOP_COMMON)
+STAMP_top_place := flow/top/place.tcl flow/top/image.py $(TOP_SDC) $(TOP_COMMON)
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TILE_ABSTRACT) $(BUILD)/stamps/top_floorplan.sum
+	$(call top_stage,2_floorplan,floorplan)
+
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(BUILD)/stamps/top_pdn.sum
+	$(call top_stage,3_pdn,pdn)
+
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(BUILD)/stamps/top_scan.sum
+	$(call top_stage,4_scan,scan)
+
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(BUILD)/stamps/top_place.sum
+	$(call top_stage,5_place,place)
+	TOP=$(TOP) TILE=$(TILE) IMAGE_STAGE=5_place python3 flow/top/image.py

@@ -1,0 +1,151 @@
+# Top flow settings
+
+set design wce_top
+set build $::env(TOP)
+set tile_views $::env(TILE)/abstract
+set sdc constraints/wce_top_func.sdc
+set supplies {VDD VSS}
+set platform $::env(FLOW_HOME)/platforms/asap7
+set srams {fakeram_256x128 fakeram7_256x256}
+
+# Floorplan
+set utilization 0.52
+set aspect 1.28
+set site asap7sc7p5t
+set row_grid 0.27
+set core_margin 2.16
+set tile_channel 10.0
+set stream_band 30.0
+set pair_gap 5.4
+set channel_per_pin 0.04
+set hold_buffers_per_input 5
+set hold_buffer BUFx2_ASAP7_75t_L
+set channel_fill 0.5
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 1.08
+set south_layer M5
+set west_layer M4
+
+# Power grid
+set rail_layers {M1 M2}
+set strap_layers {M5 M6 M7 M8 M9}
+set strap_widths {0.12 0.288 0.544 1.6 1.6}
+set strap_pitches {5.4 4.32 10.8 21.6 21.6}
+set strap_offsets {1.08 1.08 2.7 5.4 5.4}
+
+# Placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Read the kit's cells first, so that the session keeps their units (ps, fF), then the macros
+proc read_top_liberty {corner} {
+  global platform srams tile_views
+  read_asap7_liberty $corner {LVT RVT SLVT}
+  foreach sram $srams {
+    read_liberty $platform/lib/NLDM/$sram.lib
+  }
+  set role [dict get {SS slow FF fast} $corner]
+  read_liberty $tile_views/wce_tile_$role.lib
+}
+
+# Read a stage's database with its views and constraints
+proc open_top_stage {odb {corner SS}} {
+  global platform sdc
+  read_db $odb
+  read_top_liberty $corner
+  read_sdc $sdc
+  source $platform/setRC.tcl
+}
+
+# Stop on an unconstrained endpoint or a missing port delay. The one exception is a scan_out
+# port fed from a tile whose abstract has no arc to scan_out yet, because the tile's chains are
+# stitched in its own flow; such ports are listed and counted, never passed silently.
+proc require_top_constrained {report} {
+  check_setup -verbose > $report
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set tile_scan_timed [llength [get_timing_edges -to [get_pins {u_tile_00/scan_out[0]}]]]
+  set section ""
+  set waiting {}
+  set faults {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} continue
+    if {![regexp {^  (\S+)$} $line -> name]} continue
+    if {$section eq "unconstrained endpoints" && !$tile_scan_timed && [regexp {^scan_out\[([0-9]+)\]$} $name -> chain]
+        && $chain < 32} {
+      lappend waiting $name
+    } else {
+      lappend faults "$section: $name"
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 20 "timing is not fully constrained ([llength $faults] items), see $report"
+  }
+  if {[llength $waiting]} {
+    puts "constraints: [llength $waiting] scan_out ports wait for the tile's scan chains, every other endpoint constrained"
+  } else {
+    puts "constraints: every endpoint constrained"
+  }
+}
+
+# Stop on a supply pin that is not on its net. The grid itself is checked where it is built
+# and after placement, because check_power_grid takes minutes at this size.
+proc require_supply_pins {} {
+  global supplies
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni $supplies} {
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    utl::error FLW 21 "$open supply pins are not connected to [join $supplies {, }]"
+  }
+  puts "supplies: every supply pin connected"
+}
+
+# Stop on a macro that is not fixed, off the manufacturing grid, outside the core or overlapping another
+proc require_macros_legal {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend faults "$name is not fixed"
+    }
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach first $boxes {
+    foreach second $boxes {
+      lassign $first name_a ax0 ay0 ax1 ay1
+      lassign $second name_b bx0 by0 bx1 by1
+      if {[string compare $name_a $name_b] >= 0} continue
+      if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+        lappend faults "$name_a overlaps $name_b"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 22 "illegal macro placement: [join $faults {; }]"
+  }
+  puts "macros: [llength $boxes] fixed on the grid, inside the core, without overlap"
+}
