@@ -26,10 +26,11 @@ top-ci: $(TOP)/5_place.odb
 # Synthesis
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 is
 # barred because it has no scan twin.
-STAMP_top_synth := $(TOP_RTL) constraints/wce_top_func.sdc flow/top/config.mk flow/top.mk $(TILE_ABSTRACT)
+STAMP_top_synth := $(TOP_RTL) constraints/wce_top_func.sdc flow/top/config.mk flow/top/keep_copies.tcl flow/top.mk $(TILE_ABSTRACT)
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP))/orfs \
 	TOP_RTL="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath constraints/wce_top_func.sdc) TOP_VT="$(TOP_VT)" \
+	TOP_KEEP_TCL=$(abspath flow/top/keep_copies.tcl) \
 	TILE_ABSTRACT_LEF=$(abspath $(TILE)/abstract/wce_tile.lef) TILE_ABSTRACT_LIB=$(abspath $(TILE)/abstract/wce_tile_slow.lib) \
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 

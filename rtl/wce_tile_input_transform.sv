@@ -58,6 +58,7 @@ module wce_tile_input_transform
   logic control_clk;
   logic partial_clk;
   logic hold_clk;
+  logic shift_clk;
 
   assign step_end = in_valid & (step_cycle == 3'd5);
 
@@ -81,6 +82,13 @@ module wce_tile_input_transform
     .enable  (step_end & ~stall),
     .scan_en (scan_en),
     .gclk    (hold_clk)
+  );
+
+  wce_clock_gate u_shift_gate (
+    .clk     (clk),
+    .enable  ((step_end | row_valid) & ~stall),
+    .scan_en (scan_en),
+    .gclk    (shift_clk)
   );
 
   // pixel multiples
@@ -141,13 +149,26 @@ module wce_tile_input_transform
     end
   end
 
-  // hand the finished step to the multiply stage
-  always_ff @(posedge hold_clk) begin
-    for (int r = 0; r < 6; r++) begin
-      for (int p = 0; p < ROW_PIXELS; p++) begin
-        hold[r][p] <= partial_next[r][p];
+  // Load the finished step, then move it up one row per multiply cycle. Row u is then always
+  // read from row 0, which keeps a wide row multiplexer and its index fan-out off the U transform.
+  always_ff @(posedge shift_clk) begin
+    if (step_end) begin
+      for (int r = 0; r < 6; r++) begin
+        for (int p = 0; p < ROW_PIXELS; p++) begin
+          hold[r][p] <= partial_next[r][p];
+        end
+      end
+    end else begin
+      for (int r = 0; r < 5; r++) begin
+        for (int p = 0; p < ROW_PIXELS; p++) begin
+          hold[r][p] <= hold[r+1][p];
+        end
       end
     end
+  end
+
+  // keep the step flags for its six rows
+  always_ff @(posedge hold_clk) begin
     row_first <= in_first;
     row_last <= in_last;
   end
@@ -171,10 +192,10 @@ module wce_tile_input_transform
     end
   end
 
-  // select the multiply row
+  // present the head row
   always_comb begin
     for (int p = 0; p < ROW_PIXELS; p++) begin
-      row_values[PARTIAL_BITS*p +: PARTIAL_BITS] = hold[row_index][p];
+      row_values[PARTIAL_BITS*p +: PARTIAL_BITS] = hold[0][p];
     end
   end
 

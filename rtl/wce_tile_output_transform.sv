@@ -46,22 +46,15 @@ module wce_tile_output_transform
   logic                       final_next;
   logic [3:0]                 used_next;
   logic [3:0]                 subtract_next;
-  logic [3:0]                 zero_next;
-  logic [1:0]                 shift_next [4];
+  logic [3:0]                 plain_next;
+  logic [3:0]                 scaled_next;
 
   logic signed [ROW_BITS-1:0] row_transform [4];
   logic                       row_transform_valid;
-  logic                       row_overwrite;
   logic                       row_final;
   logic [3:0]                 row_used;
-  logic [3:0]                 row_subtract;
-  logic [3:0]                 row_zero;
-  logic [1:0]                 row_shift [4];
 
   logic signed [OUTPUT_BITS-1:0] extended [4];
-  logic signed [OUTPUT_BITS-1:0] magnitude [4][4];
-  logic signed [OUTPUT_BITS-1:0] base [4][4];
-  logic signed [OUTPUT_BITS-1:0] y_next [4][4];
   logic signed [OUTPUT_BITS-1:0] y [4][4];
 
   logic       control_clk;
@@ -126,25 +119,22 @@ module wce_tile_output_transform
 
   // Decode the AT column one stage ahead, so that the wide Y adders select from flops. Row 0
   // overwrites every Y register, and the other rows skip the Y rows whose coefficient is 0.
+  // Every coefficient in row a of AT is 0, 1 or 2^a in magnitude, so a one-hot pair of flags
+  // (plain, scaled) replaces a shift count.
   always_comb begin
     overwrite_next = pair_index == 3'd0;
     final_next = pair_index == 3'd5;
     for (int a = 0; a < 4; a++) begin
       used_next[a] = 1'b0;
       subtract_next[a] = 1'b0;
-      zero_next[a] = 1'b0;
-      shift_next[a] = 2'd0;
+      plain_next[a] = 1'b0;
+      scaled_next[a] = 1'b0;
       for (int u = 0; u < 6; u++) begin
         if (pair_index == 3'(u)) begin
           used_next[a] = (u == 0) || (at(a, u) != 0);
           subtract_next[a] = at(a, u) < 0;
-          zero_next[a] = at(a, u) == 0;
-          case (at(a, u))
-            2, -2: shift_next[a] = 2'd1;
-            4: shift_next[a] = 2'd2;
-            8, -8: shift_next[a] = 2'd3;
-            default: shift_next[a] = 2'd0;
-          endcase
+          plain_next[a] = (at(a, u) == 1) || (at(a, u) == -1);
+          scaled_next[a] = (a > 0) && ((at(a, u) == (1 << a)) || (at(a, u) == -(1 << a)));
         end
       end
     end
@@ -154,51 +144,50 @@ module wce_tile_output_transform
     for (int b = 0; b < 4; b++) begin
       row_transform[b] <= row_next[b];
     end
-    row_overwrite <= overwrite_next;
     row_final <= final_next;
     row_used <= used_next;
-    row_subtract <= subtract_next;
-    row_zero <= zero_next;
-    for (int a = 0; a < 4; a++) begin
-      row_shift[a] <= shift_next[a];
-    end
   end
 
-  // scale the row by the AT column and add into Y, row 0 overwrites
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       extended[b] = OUTPUT_BITS'(row_transform[b]);
     end
-    for (int a = 0; a < 4; a++) begin
-      for (int b = 0; b < 4; b++) begin
-        case (row_shift[a])
-          2'd1: magnitude[a][b] = extended[b] <<< 1;
-          2'd2: magnitude[a][b] = extended[b] <<< 2;
-          2'd3: magnitude[a][b] = extended[b] <<< 3;
-          default: magnitude[a][b] = extended[b];
-        endcase
-        if (row_zero[a])
-          magnitude[a][b] = '0;
-        base[a][b] = row_overwrite ? '0 : y[a][b];
-        if (row_subtract[a])
-          y_next[a][b] = base[a][b] - magnitude[a][b];
-        else
-          y_next[a][b] = base[a][b] + magnitude[a][b];
-      end
-    end
   end
 
+  // scale the row by the AT column and add into Y, row 0 overwrites
   for (genvar a = 0; a < 4; a++) begin : g_y
-    logic signed [OUTPUT_BITS-1:0] stored [4];
-
-    always_ff @(posedge y_clk[a]) begin
-      for (int b = 0; b < 4; b++) begin
-        stored[b] <= y_next[a][b];
-      end
-    end
-
     for (genvar b = 0; b < 4; b++) begin : g_column
-      assign y[a][b] = stored[b];
+      logic                          overwrite;
+      logic                          plain;
+      logic                          scaled;
+      logic                          subtract;
+      logic [OUTPUT_BITS-1:0]        operand;
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [OUTPUT_BITS:0]          sum;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic signed [OUTPUT_BITS-1:0] stored;
+
+      // Give every Y register its own copy of the row flags, so that each copy drives 41 adder
+      // bits and not 164. The keep attribute stops synthesis from merging the copies.
+      (* keep *)
+      always_ff @(posedge row_clk) begin
+        overwrite <= overwrite_next;
+        plain <= plain_next[a];
+        scaled <= scaled_next[a];
+        subtract <= subtract_next[a];
+      end
+
+      // Subtract by inverting the operand and carrying in through an extra low bit, which keeps
+      // one adder per register.
+      assign operand = ((extended[b] & {OUTPUT_BITS{plain}}) | ((extended[b] <<< a) & {OUTPUT_BITS{scaled}}))
+                     ^ {OUTPUT_BITS{subtract}};
+      assign sum = {y[a][b] & {OUTPUT_BITS{~overwrite}}, 1'b1} + {operand, subtract};
+
+      always_ff @(posedge y_clk[a]) begin
+        stored <= sum[OUTPUT_BITS:1];
+      end
+
+      assign y[a][b] = stored;
     end
   end
 

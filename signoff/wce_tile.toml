@@ -15,6 +15,14 @@ sdc = ["constraints/wce_tile.sdc"]
 name = "shift"
 sdc = ["constraints/wce_tile.sdc"]
 
+# Port budgets derived from the top's spine paths (specification, Budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 21
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

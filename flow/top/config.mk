@@ -18,6 +18,9 @@ export ASAP7_USE_VT = $(TOP_VT)
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
+# Register copies
+export SYNTH_CANONICALIZE_TCL = $(TOP_KEEP_TCL)
+
 # Hardened tile and SRAMs
 # The tile enters through its abstract alone. Read as RTL and black-boxed, it would keep its
 # local parameters on every instance, which the netlist reader of OpenROAD refuses.

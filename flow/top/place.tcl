@@ -45,7 +45,7 @@ report_stage_timing $build/reports/5_place_timing.rpt
 # Report the stall into every tile, the SRAM reads and the aligner
 set report [open $build/reports/5_place_stall.rpt w]
 foreach pin [lsort [lmap pin [get_pins u_tile_*/stall] {get_full_name $pin}]] {
-  puts $report [format "%-16s setup slack %7.1f ps" $pin [sta::time_sta_ui [get_property [get_pins $pin] slack_max]]]
+  puts $report [format "%-16s setup slack %7.1f ps" $pin [get_property [get_pins $pin] slack_max]]
 }
 close $report
 puts [exec cat $build/reports/5_place_stall.rpt]
