@@ -21,16 +21,28 @@ module wce_tile_multiply
   output logic [MULTIPLIERS*ACCUMULATOR_BITS-1:0] finished_values
 );
 
+  localparam int DIGITS = WEIGHT_BITS / 2;
+
   logic signed [TRANSFORM_BITS-1:0] value [ROW_PIXELS];
   logic signed [TRANSFORM_BITS-1:0] transform_next [MULTIPLIERS];
+  logic [WEIGHT_BITS:0]             padded [MULTIPLIERS];
+  logic [DIGITS-1:0]                negate_next [MULTIPLIERS];
+  logic [DIGITS-1:0]                single_next [MULTIPLIERS];
+  logic [DIGITS-1:0]                double_next [MULTIPLIERS];
 
   logic signed [TRANSFORM_BITS-1:0] transformed [MULTIPLIERS];
-  logic [WGT_BITS-1:0]              weight_delay;
+  logic [DIGITS-1:0]                weight_negate [MULTIPLIERS];
+  logic [DIGITS-1:0]                weight_single [MULTIPLIERS];
+  logic [DIGITS-1:0]                weight_double [MULTIPLIERS];
   logic                             transform_valid;
   logic [2:0]                       transform_index;
   logic                             transform_first;
   logic                             transform_last;
 
+  logic [PRODUCT_BITS-1:0]            multiplicand [MULTIPLIERS];
+  logic [PRODUCT_BITS-1:0]            partial [MULTIPLIERS][DIGITS];
+  logic [PRODUCT_BITS-1:0]            correction [MULTIPLIERS];
+  logic [PRODUCT_BITS-1:0]            product_next [MULTIPLIERS];
   logic signed [PRODUCT_BITS-1:0]     product [MULTIPLIERS];
   logic signed [ACCUMULATOR_BITS-1:0] base [MULTIPLIERS];
   logic                               product_valid;
@@ -97,21 +109,55 @@ module wce_tile_multiply
     transform_next[5] = ((value[1] - value[3]) <<< 2) + (value[5] - value[3]);
   end
 
+  // Recode each weight into four radix-4 Booth digits (negate, single, double) while it waits
+  // for its row. The product stage then sums four partial products instead of eight.
+  always_comb begin
+    for (int e = 0; e < MULTIPLIERS; e++) begin
+      padded[e] = {weights[WEIGHT_BITS*e +: WEIGHT_BITS], 1'b0};
+      for (int k = 0; k < DIGITS; k++) begin
+        negate_next[e][k] = padded[e][2*k+2];
+        single_next[e][k] = padded[e][2*k+1] ^ padded[e][2*k];
+        double_next[e][k] = (padded[e][2*k+2] & ~padded[e][2*k+1] & ~padded[e][2*k])
+                          | (~padded[e][2*k+2] & padded[e][2*k+1] & padded[e][2*k]);
+      end
+    end
+  end
+
   // delay the weights to meet their row
   always_ff @(posedge transform_clk) begin
     for (int e = 0; e < MULTIPLIERS; e++) begin
       transformed[e] <= transform_next[e];
+      weight_negate[e] <= negate_next[e];
+      weight_single[e] <= single_next[e];
+      weight_double[e] <= double_next[e];
     end
-    weight_delay <= weights;
     transform_index <= row_index;
     transform_first <= row_first;
     transform_last <= row_last;
   end
 
-  // multiply, and read the accumulator row ahead of the add
+  // Sum the partial products modulo 2^24, which holds every 16 x 8 product exactly. A negated
+  // digit is inverted here and gets its +1 from the correction word.
+  always_comb begin
+    for (int e = 0; e < MULTIPLIERS; e++) begin
+      multiplicand[e] = PRODUCT_BITS'(transformed[e]);
+      correction[e] = '0;
+      product_next[e] = '0;
+      for (int k = 0; k < DIGITS; k++) begin
+        partial[e][k] = ((multiplicand[e] & {PRODUCT_BITS{weight_single[e][k]}})
+                       | ((multiplicand[e] << 1) & {PRODUCT_BITS{weight_double[e][k]}}))
+                      ^ {PRODUCT_BITS{weight_negate[e][k]}};
+        correction[e][2*k] = weight_negate[e][k];
+        product_next[e] = product_next[e] + (partial[e][k] << (2*k));
+      end
+      product_next[e] = product_next[e] + correction[e];
+    end
+  end
+
+  // register the products, and read the accumulator row ahead of the add
   always_ff @(posedge product_clk) begin
     for (int e = 0; e < MULTIPLIERS; e++) begin
-      product[e] <= transformed[e] * $signed(weight_delay[WEIGHT_BITS*e +: WEIGHT_BITS]);
+      product[e] <= $signed(product_next[e]);
       base[e] <= transform_first ? '0 : accumulator[transform_index][e];
     end
     product_index <= transform_index;
