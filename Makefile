@@ -2,6 +2,8 @@
 
 SHELL := /bin/bash
 BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 export TMPDIR := /tmp
 
 .PHONY: all FORCE

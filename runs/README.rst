@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with
+5 % OCV derates and 28 ps setup uncertainty. Placement runs use ideal clocks and
+placement-estimated parasitics, so their slack is an estimate. No run has been
+routed yet, so the DRC column is empty. Hold is not judged before the clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - tile-p1
+     - ``wce_tile``
+     - placement
+     - -93.9
+     - -2,998.7
+     - not run
+     - not run
+     - not run
+     - 5,463 um2 cells, 63 %
+     - :doc:`tile_placement`
+   * - tile-p2
+     - ``wce_tile``
+     - placement
+     - -60.5
+     - -2,104.2
+     - not run
+     - not run
+     - not run
+     - 5,078 um2 at synthesis, 62.4 %
+     - :doc:`tile_placement`
+   * - tile-p3
+     - ``wce_tile``
+     - placement
+     - +6.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 5,317 um2 with taps, 60.9 %
+     - :doc:`tile_placement`
