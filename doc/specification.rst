@@ -148,18 +148,20 @@ requantization stages for Y value i, both counted from 0.
      - input transform
      - adds the pixel row, scaled by the B\ :sup:`T` column that ``act_row``
        selects, into six partial rows of six 12-bit values. Cycle 0 of a step
-       overwrites them, and cycle 5 copies the finished B\ :sup:`T` d into a
-       hold buffer
+       overwrites them, and cycle 5 loads the finished B\ :sup:`T` d into a
+       hold buffer, which then shifts up one row per cycle, so row u is always
+       read from its first row and no row select is needed
      - E+1
    * - 3
      - row transform
-     - turns row u of the hold buffer into row u of U. The weights pass one
-       extra register here to meet their row
+     - turns the first row of the hold buffer into row u of U. The weights
+       pass one extra register here to meet their row, where each weight is
+       recoded into four radix-4 Booth digits
      - E+2+u
    * - 4
      - multiply
-     - forms six 16 x 8 products and reads accumulator row u one stage early
-       (zero in a first step)
+     - forms six 16 x 8 products from four Booth partial products each, and
+       reads accumulator row u one stage early (zero in a first step)
      - E+3+u
    * - 5
      - accumulate
@@ -173,12 +175,15 @@ requantization stages for Y value i, both counted from 0.
    * - 7
      - output row
      - applies A\ :sup:`T` along the row (four values) and decodes the
-       A\ :sup:`T` column of row u into flops
+       A\ :sup:`T` column of row u into overwrite, plain, scaled and subtract
+       flags, with one copy for each Y register to keep the fan-out low
      - E+6+u
    * - 8
      - Y
-     - adds or subtracts the row, shifted by 0 to 3 bits, into the 16 Y
-       registers (41 bits). Row 0 overwrites every Y register
+     - adds the row, plain or shifted by its coefficient's power of two, into
+       the 16 Y registers (41 bits). A subtraction adds the inverted value with
+       a carry in, so each register has one adder. Row 0 overwrites every Y
+       register
      - E+7+u, so Y is complete at E+12
    * - 9
      - select

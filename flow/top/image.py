@@ -47,8 +47,10 @@ for instance in top.each_inst():
         kind = "sram"
     elif name.startswith("TAPCELL"):
         kind = "tap"
-    else:
+    elif "_ASAP7_" in name:
         kind = "cell"
+    else:
+        continue
     canvas.shapes(kinds[kind][1]).insert(instance.bbox(outline))
     counts[kind] += 1
 print("image: " + ", ".join(f"{count} {kind}" for kind, count in counts.items() if kind != "die"))

@@ -13,12 +13,74 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
   }
 }
 
+# Fence the spine's per-row registers beside their tile row, the ring node at the west end of
+# the macro row, and the sequencer, aligner and readout at the foot of the spine. The fences
+# are drawn here, after the scan swap, which replaces every flop.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc bounds {name} {
+  global dbu
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+}
+proc create_fence {name box prefixes} {
+  global dbu fences
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  $region setRegionType INCLUSIVE
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  dict set fences $name [list [odb::dbGroup_create $region $name] $prefixes 0]
+}
+set fences [dict create]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set spine_left [expr {[lindex [bounds u_tile_01] 2] + $macro_halo}]
+set spine_right [expr {[lindex [bounds u_tile_02] 0] - $macro_halo}]
+set tile_width [expr {[lindex [bounds u_tile_01] 2] - [lindex [bounds u_tile_01] 0]}]
+for {set row 0} {$row < 4} {incr row} {
+  lassign [bounds u_tile_${row}1] -> bottom -> top
+  create_fence spine_row_$row [list $spine_left [expr {$bottom - $tile_channel / 2}] $spine_right [expr {$top + $tile_channel / 2}]] \
+    [list "u_distribution.g_row\[$row\]." "u_readout.g_row\[$row\]." \
+    "u_sequencer.stall_row\[$row\]" "u_reset_pipeline.tile_rst_n\[$row\]" "u_reset_pipeline.g_tile_reset\[$row\]."]
+}
+lassign [bounds u_act_buffer.u_set_a_0.u_macro] row_west -> -> sram_top
+create_fence ring_node [list $core_left $core_bottom [expr {$row_west - $pair_gap}] $sram_top] {u_ring_node.}
+set foot_top [expr {[lindex [bounds u_tile_01] 1] - $tile_channel / 2}]
+create_fence spine_foot [list [expr {$spine_left - $tile_width}] [expr {$sram_top + $macro_halo}] \
+  [expr {$spine_right + $tile_width}] $foot_top] \
+  {u_sequencer. u_act_buffer.u_aligner. u_readout. u_distribution.weight_root u_distribution.u_gate_root u_reset_pipeline.}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  dict for {fence entry} $fences {
+    lassign $entry group prefixes count
+    set found 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      $group addInst $inst
+      dict set fences $fence [list $group $prefixes [incr count]]
+      break
+    }
+  }
+}
+dict for {fence entry} $fences {
+  set count [lindex $entry 2]
+  puts [format "fence %-12s %5d cells" $fence $count]
+  if {$count == 0} {
+    utl::error FLW 15 "fence $fence holds no cells"
+  }
+}
+
 # Place globally with timing weights
 global_placement -timing_driven -density $place_density
 
 # Release the fences once their members stand. Repair buffers join no group, and the legalizer
 # would push every buffer that lands in a fence tens of microns out of it.
-set block [ord::get_db_block]
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
