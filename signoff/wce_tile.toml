@@ -3,7 +3,7 @@ include = "signoff/wce_tile.limits.toml"
 design = "designs/wce_tile.json"
 
 [files]
-synth = "build/wce_tile/1_synth.v"
+synth = "build/wce_tile/orfs/results/asap7/wce_tile/base/1_2_yosys.v"
 odb = "build/wce_tile/final.odb"
 gds = "build/wce_tile/final.gds"
 
