@@ -8,13 +8,9 @@ TOP_SDC := constraints/wce_top_func.sdc constraints/wce_top_shift.sdc
 TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
 TILE_ABSTRACT := $(TILE)/abstract/wce_tile.lef $(addprefix $(TILE)/abstract/wce_tile_,slow.lib typical.lib fast.lib)
 
-# The tile's views come from its placed database until it is routed
-TILE_ABSTRACT_SOURCE := 5_place
-
-.PHONY: top-synth tile-abstract top-floorplan top-pdn top-scan top-place top-ci
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-ci
 
 top-synth: $(TOP)/1_synth.v
-tile-abstract: $(TILE_ABSTRACT)
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-scan: $(TOP)/4_scan.odb
@@ -44,21 +40,10 @@ $(TOP)/1_synth.v: $(TILE_ABSTRACT) $(BUILD)/stamps/top_synth.sum
 	cp $(TOP)/orfs/logs/asap7/wce_top/base/1_2_yosys.log $(TOP)/reports/1_synth.log
 	cp $(TOP)/orfs/results/asap7/wce_top/base/1_2_yosys.v $@
 
-# Tile abstract, one openroad session for each corner
-STAMP_tile_abstract := flow/tile/abstract.tcl $(TILE_SDC) $(TILE_COMMON) flow/top.mk
-tile_abstract = @echo "== tile abstract at $(1)"; mkdir -p $(TILE)/reports; \
-	TILE=$(TILE) ABSTRACT_CORNER=$(1) ABSTRACT_SOURCE=$(TILE_ABSTRACT_SOURCE) \
-	openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	-log $(TILE)/reports/abstract_$(1).log flow/tile/abstract.tcl
-
-$(TILE)/abstract/wce_tile_slow.lib $(TILE)/abstract/wce_tile.lef &: $(TILE)/$(TILE_ABSTRACT_SOURCE).odb $(BUILD)/stamps/tile_abstract.sum
-	$(call tile_abstract,SS)
-
-$(TILE)/abstract/wce_tile_typical.lib: $(TILE)/$(TILE_ABSTRACT_SOURCE).odb $(BUILD)/stamps/tile_abstract.sum
-	$(call tile_abstract,TT)
-
-$(TILE)/abstract/wce_tile_fast.lib: $(TILE)/$(TILE_ABSTRACT_SOURCE).odb $(BUILD)/stamps/tile_abstract.sum
-	$(call tile_abstract,FF)
+# Tile abstract
+# The tile's flow writes the views, and sign-off also wants the typical one.
+$(TILE)/abstract/wce_tile_typical.lib: export ABSTRACT_CORNER := TT
+$(TILE)/abstract/wce_tile.lef: $(TILE)/abstract/wce_tile_slow.lib ;
 
 # Tcl stages, each from the previous database
 top_stage = @echo "== top $(2)"; mkdir -p $(TOP)/reports; \

@@ -248,6 +248,18 @@ for {set row 0} {$row < 4} {incr row} {
   }
 }
 
+# Check that every pin stands on its edge
+set edges [dict create south 0 west 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [$bterm getBBox]
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$box xMin] != 0 && [$box yMin] != 0} {
+    utl::error FLW 16 "pin [$bterm getName] is not on the south or west edge"
+  }
+  dict incr edges [expr {[$box yMin] == 0 ? "south" : "west"}]
+}
+puts "pins: [dict get $edges south] on the south edge, [dict get $edges west] on the west edge"
+
 # Check that the constraints match and cover every endpoint
 require_top_constrained $build/reports/2_floorplan_setup.rpt
 
@@ -264,7 +276,7 @@ puts $report [format "spine                   %.2f um" $spine_width]
 puts $report [format "logic band              %.2f um" $logic_band]
 puts $report [format "macro row               %.2f to %.2f um, y %.2f to %.2f um" $row_west $row_east $sram_y $sram_top]
 puts $report [format "macro inputs            %d" $macro_inputs]
-puts $report [format "south pin pitch         %.3f um" $pin_pitch]
+puts $report [format "pins                    %d south on %s, %d west on %s, pitch %.3f um" [dict get $edges south] $south_layer [dict get $edges west] $west_layer $pin_pitch]
 puts $report [format "rows                    %d" [llength [$block getRows]]]
 puts $report [format "tap cells               %d" $taps]
 close $report

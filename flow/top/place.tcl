@@ -14,22 +14,14 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # Fence the spine's per-row registers beside their tile row, the ring node at the west end of
-# the macro row, and the sequencer, aligner and readout at the foot of the spine. The fences
-# are drawn here, after the scan swap, which replaces every flop.
+# the macro row, and the sequencer, aligner and readout at the foot of the spine. The fences are
+# drawn here, after the scan swap, which replaces every flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc bounds {name} {
   global dbu
   set box [[[ord::get_db_block] findInst $name] getBBox]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-}
-proc create_fence {name box prefixes} {
-  global dbu fences
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType INCLUSIVE
-  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
-  dict set fences $name [list [odb::dbGroup_create $region $name] $prefixes 0]
 }
 set fences [dict create]
 set core [$block getCoreArea]
@@ -40,52 +32,57 @@ set spine_right [expr {[lindex [bounds u_tile_02] 0] - $macro_halo}]
 set tile_width [expr {[lindex [bounds u_tile_01] 2] - [lindex [bounds u_tile_01] 0]}]
 for {set row 0} {$row < 4} {incr row} {
   lassign [bounds u_tile_${row}1] -> bottom -> top
-  create_fence spine_row_$row [list $spine_left [expr {$bottom - $tile_channel / 2}] $spine_right [expr {$top + $tile_channel / 2}]] \
-    [list "u_distribution.g_row\[$row\]." "u_readout.g_row\[$row\]." \
-    "u_sequencer.stall_row\[$row\]" "u_reset_pipeline.tile_rst_n\[$row\]" "u_reset_pipeline.g_tile_reset\[$row\]."]
+  dict set fences spine_row_$row [list [list $spine_left [expr {$bottom - $tile_channel / 2}] $spine_right [expr {$top + $tile_channel / 2}]] \
+    [list "u_distribution.g_row\[$row\]." "u_readout.g_row\[$row\]." "u_sequencer.stall_row\[$row\]" "u_reset_pipeline.tile_rst_n\[$row\]"]]
 }
 lassign [bounds u_act_buffer.u_set_a_0.u_macro] row_west -> -> sram_top
-create_fence ring_node [list $core_left $core_bottom [expr {$row_west - $pair_gap}] $sram_top] {u_ring_node.}
+dict set fences ring_node [list [list $core_left $core_bottom [expr {$row_west - $pair_gap}] $sram_top] {u_ring_node.}]
 set foot_top [expr {[lindex [bounds u_tile_01] 1] - $tile_channel / 2}]
-create_fence spine_foot [list [expr {$spine_left - $tile_width}] [expr {$sram_top + $macro_halo}] \
-  [expr {$spine_right + $tile_width}] $foot_top] \
-  {u_sequencer. u_act_buffer.u_aligner. u_readout. u_distribution.weight_root u_distribution.u_gate_root u_reset_pipeline.}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
+dict set fences spine_foot [list [list [expr {$spine_left - $tile_width}] [expr {$sram_top + $macro_halo}] [expr {$spine_right + $tile_width}] $foot_top] \
+  {u_sequencer. u_act_buffer.u_aligner. u_readout. u_distribution.weight_root u_distribution.u_gate_root u_reset_pipeline.}]
+
+# Find each fence's members, the first fence whose prefix matches
+proc fence_of {name} {
+  global fences
   dict for {fence entry} $fences {
-    lassign $entry group prefixes count
-    set found 0
-    foreach prefix $prefixes {
+    foreach prefix [lindex $entry 1] {
       if {[string first $prefix $name] == 0} {
-        set found 1
-        break
+        return $fence
       }
     }
-    if {$found} {
-      $group addInst $inst
-      dict set fences $fence [list $group $prefixes [incr count]]
-      break
-    }
   }
+  return ""
 }
-dict for {fence entry} $fences {
-  set count [lindex $entry 2]
-  puts [format "fence %-12s %5d cells" $fence $count]
-  if {$count == 0} {
-    utl::error FLW 15 "fence $fence holds no cells"
+set members [dict create]
+foreach inst [$block getInsts] {
+  set fence [fence_of [string map {\\ {}} [$inst getName]]]
+  if {$fence ne ""} {
+    dict lappend members $fence $inst
   }
 }
 
 # Place globally with timing weights
 global_placement -timing_driven -density $place_density
 
-# Release the fences once their members stand. Repair buffers join no group, and the legalizer
-# would push every buffer that lands in a fence tens of microns out of it.
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
+# Move every member that the placer left outside its fence to the nearest point inside it.
+# The placer's own regions diverged on these nearly empty fences (GPL-0307), so the fences are
+# applied to its result, and legalization and repair follow.
+dict for {fence entry} $fences {
+  if {![dict exists $members $fence]} {
+    utl::error FLW 15 "fence $fence holds no cells"
   }
-  odb::dbRegion_destroy $region
+  lassign [lmap value [lindex $entry 0] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set moved 0
+  foreach inst [dict get $members $fence] {
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+    set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts [format "fence %-12s %5d cells, %5d moved in" $fence [llength [dict get $members $fence]] $moved]
 }
 
 # Repair slew, capacitance and fanout
@@ -97,7 +94,7 @@ detailed_placement
 global_connect
 require_legal $build/reports/5_place_legal.rpt
 require_macros_legal
-require_supplies $supplies
+require_supply_pins
 
 # Report timing at the slow corner with placement parasitics
 estimate_parasitics -placement

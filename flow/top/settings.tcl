@@ -91,8 +91,8 @@ proc require_top_constrained {report} {
   }
 }
 
-# Stop on a supply pin that is not on its net. The grid itself is checked where it is built
-# and after placement, because check_power_grid takes minutes at this size.
+# Stop on a supply pin that is not on its net. The grid itself is checked once, where it is
+# built, because check_power_grid takes about 90 s a net at this size.
 proc require_supply_pins {} {
   global supplies
   set open 0
