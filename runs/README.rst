@@ -50,3 +50,13 @@ tree.
      - not run
      - 5,317 um2 with taps, 60.9 %
      - :doc:`tile_placement`
+   * - top-p1
+     - ``wce_top``
+     - placement
+     - -293.4
+     - -35,598
+     - not run
+     - not run
+     - not run
+     - 3,121 um2 cells at synthesis, 53 %
+     - :doc:`top_placement`
