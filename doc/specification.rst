@@ -708,13 +708,12 @@ area, from the synthesized netlist at floorplan, as ORFS's
 ``CORE_UTILIZATION`` counts it. At the top the tiles count as macros. The
 floorplan stage of each level sizes its outline by this rule.
 
-Applied to the estimates under "Size", the rule gives the following outline.
-The tile's 3,766 um\ :sup:`2` of cells need a core of 6,493 um\ :sup:`2` at
-58 %, a square of 80.6 um, and 84.9 um with the 2.16 um core margin on each
-side. At the top, 16 tile footprints of 7,208 um\ :sup:`2`, the eight
-activation macros (16.72 x 84 um) and the two kernel banks (33.25 x 84 um)
-add 132,150 um\ :sup:`2` to 2,813 um\ :sup:`2` of cells. At 52 % the core is
-259,544 um\ :sup:`2`, about 450 x 576 um at a height of 1.28 times the width.
+Applied to the synthesized areas under "Size", the rule gives the outlines
+that the floorplan scripts build. The tile's 5,060 um\ :sup:`2` of cells need
+a core of about 8,730 um\ :sup:`2` at 58 %, a square of 93.4 um, and 97.7 um
+with the core margin. At the top, the 16 tile footprints, the eight activation
+macros (16.72 x 84 um) and the two kernel banks (33.25 x 84 um) and the cells
+give a core of 510.8 x 653.7 um at 52 %, a height of 1.28 times the width.
 
 Budgets
 -------
@@ -762,11 +761,8 @@ clock and the margins.
 Size
 ----
 
-The figures in this section are estimates from quick synthesis runs outside
-the flow (Yosys with ``read_slang``, generic synthesis, then flops mapped to
-``DFFHQNx1`` and logic mapped by ABC to the LVT cells of the SS library at
-943 ps, without the cells barred by the flow). They will be replaced by the
-flow's synthesis figures, which the run records give.
+The flow's synthesis gives the following figures (runs tile-p3 and top-p1 in
+the run records). The tiles count as macros at the top.
 
 .. list-table::
    :header-rows: 1
@@ -774,29 +770,32 @@ flow's synthesis figures, which the run records give.
    * - Level
      - Flops
      - Clock gates
-     - Mapped cells
+     - Cells at synthesis
      - Cell area
    * - ``wce_tile``
-     - 4,381
-     - 45
-     - 26,453
-     - 3,766 um\ :sup:`2`
+     - 4,458
+     - 46
+     - 39,868
+     - 5,060 um\ :sup:`2`
    * - ``wce_top`` without the tiles
-     - 4,948
+     - 4,958
      - 64
-     - 20,287
-     - 2,813 um\ :sup:`2`
+     - 25,093
+     - 3,121 um\ :sup:`2`
    * - whole engine
-     - 75,044
-     - 784
-     - 443,535
-     - 63,069 um\ :sup:`2`
+     - 76,286
+     - 800
+     - 662,981
+     - 84,081 um\ :sup:`2`
 
-The tile is 6 % over its planned 25,000 cells and the top 45 % over its
-planned 14,000. The top also places several thousand hold buffers at the macro
-inputs, which these figures leave out. The flops of the top split by unit as
-follows, from a generic run that keeps the hierarchy. Flattening merges 16
-duplicate flops of that run.
+The planned size is corrected to these figures. The tile is 59 % over the
+first estimate of 25,000 cells, because the flow maps the adders as chains of
+small cells and the timing fixes added Booth recoding and flag copies. The top
+is 79 % over its estimate of 14,000 and places several thousand hold buffers
+at the macro inputs on top of this. Both stay within 1.5 times the planned
+sizes that the sign-off limits state (50,000 and 28,000 cells). The split of
+the top's flops by unit below comes from an earlier generic synthesis that
+keeps the hierarchy.
 
 .. list-table::
    :header-rows: 1
