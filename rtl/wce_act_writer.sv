@@ -46,15 +46,16 @@ module wce_act_writer (
   logic [15:0] window;
   logic        fill_set;
   logic        done;
-  logic        beat_next;
-  logic [1:0]  group_next;
-  logic [2:0]  phase_next;
-  logic [3:0]  channel_next;
-  logic [15:0] window_next;
-  logic        fill_set_next;
-  logic        done_next;
+  logic        beat_advanced;
+  logic [1:0]  group_advanced;
+  logic [2:0]  phase_advanced;
+  logic [3:0]  channel_advanced;
+  logic [15:0] window_advanced;
+  logic        fill_set_advanced;
+  logic        done_advanced;
   logic        channel_end;
   logic        window_end;
+  logic        restart;
   logic        take;
   logic        take_first;
   logic        take_second;
@@ -62,65 +63,64 @@ module wce_act_writer (
   assign take = act_valid & act_ready;
   assign take_first = take & ~beat;
   assign take_second = take & beat;
+  assign restart = ~rst_n | job_start;
 
   assign channel_end = (phase == 3'd5) && (group == 2'd3);
   assign window_end = channel_end && (channel == channels_m1);
 
+  // The position after one more beat is formed from the registers alone. The
+  // take reaches only the clock gate, because act_valid arrives late.
   always_comb begin
-    beat_next = beat;
-    group_next = group;
-    phase_next = phase;
-    channel_next = channel;
-    window_next = window;
-    fill_set_next = fill_set;
-    done_next = done;
+    beat_advanced = ~beat;
+    group_advanced = group;
+    phase_advanced = phase;
+    channel_advanced = channel;
+    window_advanced = window;
+    fill_set_advanced = fill_set;
+    done_advanced = done;
 
-    // advance by one beat
-    if (take) begin
-      beat_next = ~beat;
+    if (beat) begin
+      group_advanced = group + 2'd1;
     end
-    if (take_second) begin
-      group_next = group + 2'd1;
+    if (beat && group == 2'd3) begin
+      phase_advanced = (phase == 3'd5) ? 3'd0 : phase + 3'd1;
     end
-    if (take_second && group == 2'd3) begin
-      phase_next = (phase == 3'd5) ? 3'd0 : phase + 3'd1;
+    if (beat && channel_end) begin
+      channel_advanced = (channel == channels_m1) ? 4'd0 : channel + 4'd1;
     end
-    if (take_second && channel_end) begin
-      channel_next = (channel == channels_m1) ? 4'd0 : channel + 4'd1;
-    end
-    if (take_second && window_end) begin
-      window_next = window + 16'd1;
-      fill_set_next = ~fill_set;
-      done_next = (window == windows_m1);
-    end
-
-    // restart at set 0
-    if (!rst_n || job_start) begin
-      beat_next = 1'b0;
-      group_next = 2'd0;
-      phase_next = 3'd0;
-      channel_next = 4'd0;
-      window_next = 16'd0;
-      fill_set_next = 1'b0;
-      done_next = 1'b0;
+    if (beat && window_end) begin
+      window_advanced = window + 16'd1;
+      fill_set_advanced = ~fill_set;
+      done_advanced = (window == windows_m1);
     end
   end
 
   wce_clock_gate u_gate_position (
     .clk     (clk),
-    .enable  (~rst_n | job_start | take),
+    .enable  (restart | take),
     .scan_en (scan_en),
     .gclk    (position_clk)
   );
 
+  // restart at set 0
   always_ff @(posedge position_clk) begin
-    beat <= beat_next;
-    group <= group_next;
-    phase <= phase_next;
-    channel <= channel_next;
-    window <= window_next;
-    fill_set <= fill_set_next;
-    done <= done_next;
+    if (restart) begin
+      beat <= 1'b0;
+      group <= 2'd0;
+      phase <= 3'd0;
+      channel <= 4'd0;
+      window <= 16'd0;
+      fill_set <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      beat <= beat_advanced;
+      group <= group_advanced;
+      phase <= phase_advanced;
+      channel <= channel_advanced;
+      window <= window_advanced;
+      fill_set <= fill_set_advanced;
+      done <= done_advanced;
+    end
   end
 
   // keep pixels 4 to 7 of the first beat
@@ -322,16 +322,23 @@ module wce_act_writer (
 
   // register the stream handshake
   logic ready_clk;
+  logic ready_held;
+  logic ready_taken;
   logic ready_next;
+  logic ready_change;
+
+  // Form act_ready both with and without a take in this cycle, so that the
+  // late act_valid only selects between two finished values.
+  assign ready_held = rst_n & job_running & (restart | ~done & ~set_full_next[fill_set]);
+  assign ready_taken = rst_n & job_running & (restart | ~done_advanced & ~set_full_next[fill_set_advanced]);
+  assign ready_next = take ? ready_taken : ready_held;
+  assign ready_change = take ? ~ready_taken : (ready_held ^ act_ready);
 
   // Clear act_ready from the earlier reset stage, so that no beat is taken
   // while the logic behind it is still in reset.
-
-  assign ready_next = rst_n & job_running & ~done_next & ~set_full_next[fill_set_next];
-
   wce_clock_gate u_gate_ready (
     .clk     (clk),
-    .enable  (~handshake_rst_n | (ready_next ^ act_ready)),
+    .enable  (~handshake_rst_n | ready_change),
     .scan_en (scan_en),
     .gclk    (ready_clk)
   );

@@ -79,7 +79,6 @@ module wce_sequencer
   logic last_step;
   logic last_output;
   logic last_window;
-  logic channel_start;
   logic channel_ready;
   logic issue;
 
@@ -90,22 +89,33 @@ module wce_sequencer
   assign last_step = (channel_q == channels_m1_q) & last_y & last_x;
   assign last_output = (output_q == outputs_m1_q);
   assign last_window = (window_q == windows_m1_q);
-  assign channel_start = first_step & (cycle_q == 3'd0);
   assign channel_ready = bank_ready[bank_q] & set_full[window_q[0]];
+
+  // Decode the first and last cycle of a channel one cycle early into registers. Only the
+  // first cycle waits for its bank and set, so the counters above the cycle advance on
+  // these flags and never on the late readiness inputs.
+  logic channel_start_q;
+  logic channel_end_q;
 
   // A channel that cannot start yet gets empty cycles, so that the one before it drains
   // and is read out.
-  assign issue = active_q & (~channel_start | channel_ready);
+  assign issue = active_q & (~channel_start_q | channel_ready);
 
   // The pipeline clock sees the one-cycle job_start only because the stall is always clear
   // between jobs, once the last result write has passed.
   always_ff @(posedge pipeline_clock) begin
     if (!rst_n) begin
       active_q <= 1'b0;
-    end else if (!active_q) begin
-      active_q <= job_start;
-    end else if (issue & step_end & last_step & last_output & last_window) begin
-      active_q <= 1'b0;
+      channel_start_q <= 1'b1;
+      channel_end_q <= 1'b0;
+    end else begin
+      if (!active_q) begin
+        active_q <= job_start;
+      end else if (channel_end_q & last_output & last_window) begin
+        active_q <= 1'b0;
+      end
+      channel_start_q <= ~active_q | channel_end_q | (channel_start_q & ~channel_ready);
+      channel_end_q <= active_q & (cycle_q == 3'd4) & last_step;
     end
   end
 
@@ -123,8 +133,10 @@ module wce_sequencer
       offset_x_q <= 2'd0;
       cycle_q <= 3'd0;
       bank_q <= 1'b0;
-    end else if (issue) begin
-      cycle_q <= step_end ? 3'd0 : cycle_q + 3'd1;
+    end else begin
+      if (issue) begin
+        cycle_q <= step_end ? 3'd0 : cycle_q + 3'd1;
+      end
 
       if (step_end) begin
         offset_x_q <= last_x ? 2'd0 : offset_x_q + 2'd1;
@@ -138,12 +150,12 @@ module wce_sequencer
         channel_q <= last_step ? 4'd0 : channel_q + 4'd1;
       end
 
-      if (step_end & last_step) begin
+      if (channel_end_q) begin
         output_q <= last_output ? 8'd0 : output_q + 8'd1;
         bank_q <= ~bank_q;
       end
 
-      if (step_end & last_step & last_output) begin
+      if (channel_end_q & last_output) begin
         window_q <= window_q + 16'd1;
       end
     end
@@ -173,7 +185,7 @@ module wce_sequencer
       write_issued_q <= 1'b0;
     end else begin
       issue_q <= issue;
-      write_issued_q <= issue & last_step & step_end;
+      write_issued_q <= active_q & channel_end_q;
     end
   end
 
@@ -182,7 +194,7 @@ module wce_sequencer
     read_channel <= channel_q;
     read_triple <= offset_y_q + {1'b0, cycle_q};
     read_offset <= offset_x_q;
-    read_last <= issue & last_output & last_step & step_end;
+    read_last <= active_q & channel_end_q & last_output;
     first_q <= first_step;
     last_q <= last_step;
     cycle_issued_q <= cycle_q;
@@ -194,7 +206,7 @@ module wce_sequencer
   // Latch the header when the channel starts, because the kernel store may release the
   // bank and take the next header while this channel is still in the pipeline.
   always_ff @(posedge pipeline_clock) begin
-    if (issue & channel_start) begin
+    if (active_q & channel_start_q & channel_ready) begin
       scale_q <= bank_q ? bank_scale[31:16] : bank_scale[15:0];
       shift_q <= bank_q ? bank_shift[11:6] : bank_shift[5:0];
     end
