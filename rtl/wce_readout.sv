@@ -59,13 +59,18 @@ module wce_readout (
   assign pop = res_valid & res_ready;
   assign issue = reading & (outstanding_q != 3'(QUEUE_DEPTH));
 
+  // prepare both counts, pop picks one
+  logic [2:0] outstanding_kept;
+  logic [2:0] outstanding_popped;
+
+  assign outstanding_kept = issue ? outstanding_q + 3'd1 : outstanding_q;
+  assign outstanding_popped = issue ? outstanding_q : outstanding_q - 3'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= 3'd0;
-    end else if (issue & ~pop) begin
-      outstanding_q <= outstanding_q + 3'd1;
-    end else if (pop & ~issue) begin
-      outstanding_q <= outstanding_q - 3'd1;
+    end else begin
+      outstanding_q <= pop ? outstanding_popped : outstanding_kept;
     end
   end
 
@@ -142,70 +147,105 @@ module wce_readout (
 
   assign incoming = row_data[write_row_q];
 
-  // Queue with the output register at its head. Entries fill from 0 and shift down on a pop.
-  logic [QUEUE_DEPTH - 1:1] filled_q;
-  logic [QUEUE_DEPTH:0] filled;
-  logic [QUEUE_DEPTH - 1:0] after_pop;
-  logic [QUEUE_DEPTH - 1:0] target;
-  logic [QUEUE_DEPTH - 1:0] filled_next;
-  logic [QUEUE_DEPTH - 1:0] shift_in;
-  logic [QUEUE_DEPTH - 1:0] load;
-  logic [QUEUE_DEPTH - 1:0][127:0] entry;
+  // The queue is the res_data register at its head and three slots behind it, written in turn.
+  // Every beat is also written to a slot, so the slot enables never wait for res_ready.
+  localparam int SLOTS = QUEUE_DEPTH - 1;
 
-  assign filled = {1'b0, filled_q, res_valid};
+  logic [1:0] write_slot_q;
+  logic [1:0] read_slot_q;
+  logic [1:0] stored_q;
+  logic [SLOTS - 1:0][127:0] slot_data;
 
-  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic slot_clock;
     logic [127:0] data_q;
 
-    // find the slot that takes the incoming beat
-    assign after_pop[slot] = pop ? filled[slot + 1] : filled[slot];
-
-    if (slot == 0) begin : g_head
-      assign target[slot] = ~after_pop[slot];
-    end else begin : g_tail
-      assign target[slot] = ~after_pop[slot] & after_pop[slot - 1];
-    end
-
-    assign filled_next[slot] = after_pop[slot] | (write_q & target[slot]);
-    assign shift_in[slot] = pop & filled[slot + 1];
-    assign load[slot] = shift_in[slot] | (write_q & target[slot]);
-
     wce_clock_gate u_gate_slot (
       .clk     (clk),
-      .enable  (load[slot]),
+      .enable  (write_q & (write_slot_q == 2'(slot))),
       .scan_en (scan_en),
       .gclk    (slot_clock)
     );
 
-    if (slot < QUEUE_DEPTH - 1) begin : g_data
-      always_ff @(posedge slot_clock) begin
-        data_q <= shift_in[slot] ? entry[slot + 1] : incoming;
-      end
-    end else begin : g_data_last
-      always_ff @(posedge slot_clock) begin
-        data_q <= incoming;
-      end
+    always_ff @(posedge slot_clock) begin
+      data_q <= incoming;
     end
 
-    assign entry[slot] = data_q;
+    assign slot_data[slot] = data_q;
   end
 
-  assign res_data = entry[0];
+  // prepare the head's next beat, oldest stored beat first
+  logic         stored;
+  logic         head_source;
+  logic [127:0] head_next;
+
+  assign stored = stored_q != 2'd0;
+  assign head_source = write_q | stored;
+  assign head_next = stored ? slot_data[read_slot_q] : incoming;
+
+  // Let res_ready only select between prepared cases, because it arrives late in the cycle.
+  logic       head_load;
+  logic       valid_next;
+  logic [1:0] stored_popped;
+  logic [1:0] stored_kept;
+
+  assign head_load = pop ? head_source : (~res_valid & head_source);
+  assign valid_next = pop ? head_source : (res_valid | head_source);
+  assign stored_popped = stored_q + 2'(write_q) - 2'(head_source);
+  assign stored_kept = res_valid ? stored_q + 2'(write_q) : stored_popped;
+
+  logic head_clock;
+  logic [127:0] head_q;
+
+  wce_clock_gate u_gate_head (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= head_next;
+  end
+
+  assign res_data = head_q;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= filled_next[0];
+      res_valid <= valid_next;
     end
   end
 
+  // A beat that goes straight to the head is also written to a slot, and both pointers pass it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      filled_q <= '0;
+      write_slot_q <= 2'd0;
+      read_slot_q <= 2'd0;
+      stored_q <= 2'd0;
     end else begin
-      filled_q <= filled_next[QUEUE_DEPTH - 1:1];
+      if (write_q) begin
+        write_slot_q <= (write_slot_q == 2'(SLOTS - 1)) ? 2'd0 : write_slot_q + 2'd1;
+      end
+
+      if (head_load) begin
+        read_slot_q <= (read_slot_q == 2'(SLOTS - 1)) ? 2'd0 : read_slot_q + 2'd1;
+      end
+
+      stored_q <= pop ? stored_popped : stored_kept;
+    end
+  end
+
+  // Count each transfer from a registered copy of it, a cycle late, to keep res_ready out of
+  // the counters' carry logic. The job therefore ends one cycle after its last beat has left.
+  logic sent_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+    end else begin
+      sent_q <= pop;
     end
   end
 
@@ -218,11 +258,11 @@ module wce_readout (
   logic        channel_sent;
   logic        job_clock;
 
-  assign channel_sent = pop & (beat_q == 4'd15);
+  assign channel_sent = sent_q & (beat_q == 4'd15);
 
   wce_clock_gate u_gate_job (
     .clk     (clk),
-    .enable  (pop | job_start | ~rst_n),
+    .enable  (sent_q | job_start | ~rst_n),
     .scan_en (scan_en),
     .gclk    (job_clock)
   );
