@@ -60,3 +60,13 @@ tree.
      - not run
      - 3,121 um2 cells at synthesis, 53 %
      - :doc:`top_placement`
+   * - top-p2
+     - ``wce_top``
+     - placement
+     - -209.3
+     - -17,453
+     - not run
+     - not run
+     - not run
+     - 174,941 um2 with macros, 53 %
+     - :doc:`top_placement`

@@ -89,6 +89,40 @@ The fix for each is in the RTL: a late handshake input drives only a shallow
 select at the registers that must react in its cycle, and counters count a
 registered copy of the transfer.
 
+top-p2: the result handshake
+----------------------------
+
+Only the readout changed. A registered copy of the transfer now drives the
+counters, the job end and the job's clock gate, one cycle after the beat, and
+the result queue became a head register with three slots written in turn, so
+that no data select depends on ``res_ready``. The paths from ``res_ready``
+fell from 437 endpoints (379 failing) to 10 (6 failing, worst -46.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-p1
+     - top-p2
+   * - WNS at SS (ps)
+     - -293.4
+     - -209.3
+   * - TNS at SS (ps)
+     - -35,598
+     - -17,453
+   * - ``res_ready`` endpoints, failing
+     - 437, 379
+     - 10, 6
+   * - stall slack, worst tile (ps)
+     - +301.5
+     - +177.4
+
+The worst path of top-p2 runs from ``u_readout.write_row_q`` through the
+multiplexer at the foot of the spine into the result head register and the
+queue slots (``write_row_q[0]`` to ``res_data[9]``, -209.3 ps). The activation
+writer (-182 ps) and the sequencer's window counter (-78 ps) were not changed
+in this run.
+
 Not run: timing repair at placement, hold, the FF corner, clock tree and
 routing. The tile's side of every boundary path rests on its placed abstract,
 so those figures are estimates.
