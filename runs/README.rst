@@ -70,3 +70,13 @@ tree.
      - not run
      - 174,941 um2 with macros, 53 %
      - :doc:`top_placement`
+   * - top-p3
+     - ``wce_top``
+     - placement
+     - -186.3
+     - -23,274
+     - not run
+     - not run
+     - not run
+     - 174,614 um2 with macros, 53 %
+     - :doc:`top_placement` (change not taken)

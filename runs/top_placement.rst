@@ -123,6 +123,45 @@ queue slots (``write_row_q[0]`` to ``res_data[9]``, -209.3 ps). The activation
 writer (-182 ps) and the sequencer's window counter (-78 ps) were not changed
 in this run.
 
+top-p3: readout select copies, not taken
+----------------------------------------
+
+The one-hot row select at the foot was copied for each 32-bit lane and each row
+kept its own column select, and the release of a taken result lost one term.
+A first placement of this (WNS -167.1 ps, TNS -9,974 ps) cleared the queue slot
+and row register misses but moved the readout's cells, and the path from the
+readout into the stall row copies failed by 167.1 ps. The second placement,
+with the shorter release term, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - top-p2
+     - top-p3
+   * - WNS and TNS at SS (ps)
+     - -209.3 and -17,453
+     - -186.3 and -23,274
+   * - result head register inputs
+     - 126 failing, -209.3
+     - 75 failing, -133.9
+   * - queue slot inputs
+     - 108 failing, -102.2
+     - 3 failing, -6.3
+   * - ``read_slot_q``, ``outstanding_q``, ``stored_q``
+     - -46.8, -33.3, -32.3
+     - -118.1, -95.3, -98.9
+   * - readout into the stall row copies
+     - passing
+     - -91.4
+
+The change was not taken, because it made the stall path fail and the total
+negative slack grew. The remaining readout misses come from placement: the
+``res_ready`` input spends about 270 ps in buffers before its first gate, and
+the head register sits about 217 um above the south edge. The next run places
+the head register, ``res_valid`` and the pop logic in the stream band beside
+the ``res_*`` pins instead of inside the fence at the foot of the spine.
+
 Not run: timing repair at placement, hold, the FF corner, clock tree and
 routing. The tile's side of every boundary path rests on its placed abstract,
 so those figures are estimates.
