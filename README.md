@@ -72,7 +72,9 @@ writes its database and reports under `build/`.
 
 - Placed timing at SS is met in the tile (+6.1 ps). The top misses by 209.3 ps
   (run top-p2), all in the readout's path from the foot multiplexer into the
-  result queue and a few `res_ready` endpoints. The fix is in progress in the RTL.
+  result queue and a few `res_ready` endpoints. A change of the readout's
+  selects (run top-p3) was not taken because it made the stall path fail. The
+  next step places the result head register beside the `res_*` pins.
 - Not yet built: scan chain stitching, clock trees, routing, GDS, the hand-off
   views (only placed abstracts of the tile exist), and `make signoff`.
 - Not yet written: the flat timing script, the stall slack report per tile,
