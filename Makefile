@@ -48,3 +48,26 @@ early: $(TILE)/5_place.odb $(TOP)/1_synth.v
 
 ci: model function xcheck tile-ci early
 	@echo "ci: every check passed"
+
+# Full sign-off: both levels to layout, the sign-off command at each, then the project's own
+# scripts. Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+OWN_CHECKS := $(BUILD)/own_checks
+
+.PHONY: signoff
+signoff: $(TILE)/final.gds $(TILE_ABSTRACT) $(TOP)/final.gds
+	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/failed; \
+	step() { name=$$1; shift; echo "== $$name"; "$$@" 2>&1 | tee $(OWN_CHECKS)/$$name.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || echo $$name >> $(OWN_CHECKS)/failed; }; \
+	step signoff_tile signoff run signoff/wce_tile.toml -j $(SIGNOFF_CORES); \
+	step signoff_top signoff run signoff/wce_top.toml -j $(SIGNOFF_CORES); \
+	step flat_timing $(MAKE) --no-print-directory flat-timing; \
+	step scan_shift bash scripts/scan_shift.sh; \
+	step xcheck $(MAKE) --no-print-directory xcheck; \
+	for level in wce_tile wce_top; do \
+	  step vt_share_$$level openroad -exit -no_init -no_splash -db $(BUILD)/$$level/final.odb scripts/vt_share.tcl; \
+	done; \
+	step utilization_wce_tile env UTILIZATION_EXPECTED=58 openroad -exit -no_init -no_splash -db $(TILE)/2_floorplan.odb scripts/utilization.tcl; \
+	step utilization_wce_top env UTILIZATION_EXPECTED=52 openroad -exit -no_init -no_splash -db $(TOP)/2_floorplan.odb scripts/utilization.tcl; \
+	if test -s $(OWN_CHECKS)/failed; then echo "signoff: failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; fi; \
+	echo "signoff: every level and script passed"

@@ -5,7 +5,7 @@ TOP_THREADS := 8
 TOP_VT := LVT RVT SLVT
 TOP_RTL := rtl/wce_pkg.sv $(filter-out rtl/wce_pkg.sv rtl/wce_tile%,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/wce_top_func.sdc constraints/wce_top_shift.sdc
-TOP_COMMON := $(sort $(wildcard flow/common/*.tcl)) flow/top/settings.tcl
+TOP_COMMON := flow/common/stage.tcl flow/top/settings.tcl
 TILE_ABSTRACT := $(TILE)/abstract/wce_tile.lef $(addprefix $(TILE)/abstract/wce_tile_,slow.lib typical.lib fast.lib)
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-ci
@@ -21,8 +21,9 @@ top-ci: $(TOP)/5_place.odb
 
 # Synthesis
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 is
-# barred because it has no scan twin.
-STAMP_top_synth := $(TOP_RTL) constraints/wce_top_func.sdc flow/top/config.mk flow/top/keep_copies.tcl flow/top.mk $(TILE_ABSTRACT)
+# barred because it has no scan twin. The list is not in the stamp, so a change of it needs a
+# clean build folder.
+STAMP_top_synth := $(TOP_RTL) constraints/wce_top_func.sdc flow/top/config.mk flow/top/keep_copies.tcl $(TILE_ABSTRACT)
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP))/orfs \
 	TOP_RTL="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath constraints/wce_top_func.sdc) TOP_VT="$(TOP_VT)" \
@@ -52,7 +53,7 @@ top_stage = @echo "== top $(2)"; mkdir -p $(TOP)/reports; \
 
 STAMP_top_floorplan := flow/top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON)
 STAMP_top_pdn := flow/top/pdn.tcl $(TOP_COMMON)
-STAMP_top_scan := flow/top/scan.tcl $(TOP_COMMON)
+STAMP_top_scan := flow/top/scan.tcl flow/common/scan.tcl $(TOP_COMMON)
 STAMP_top_place := flow/top/place.tcl flow/top/image.py $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TILE_ABSTRACT) $(BUILD)/stamps/top_floorplan.sum
@@ -67,3 +68,34 @@ $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(BUILD)/stamps/top_scan.sum
 $(TOP)/5_place.odb: $(TOP)/4_scan.odb $(BUILD)/stamps/top_place.sum
 	$(call top_stage,5_place,place)
 	TOP=$(TOP) TILE=$(TILE) IMAGE_STAGE=5_place python3 flow/top/image.py
+
+STAMP_top_cts := flow/top/cts.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+STAMP_top_groute := flow/top/groute.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+STAMP_top_route := flow/top/route.tcl $(TOP_COMMON)
+STAMP_top_final := flow/top/final.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+
+.PHONY: top-cts top-groute top-route top-final top-gds
+top-cts: $(TOP)/6_cts.odb
+top-groute: $(TOP)/7_groute.odb
+top-route: $(TOP)/8_route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+
+$(TOP)/6_cts.odb: $(TOP)/5_place.odb $(BUILD)/stamps/top_cts.sum
+	$(call top_stage,6_cts,cts)
+
+$(TOP)/7_groute.odb: $(TOP)/6_cts.odb $(BUILD)/stamps/top_groute.sum
+	$(call top_stage,7_groute,groute)
+
+$(TOP)/8_route.odb: $(TOP)/7_groute.odb $(BUILD)/stamps/top_route.sum
+	$(call top_stage,8_route,route)
+
+$(TOP)/final.odb: $(TOP)/8_route.odb $(BUILD)/stamps/top_final.sum
+	$(call top_stage,9_final,final)
+	TOP=$(TOP) TILE=$(TILE) IMAGE_STAGE=final python3 flow/top/image.py
+
+# Layout, with the routed tile's and the cells' layouts. The SRAM models come with no layout,
+# so their cells stay empty.
+$(TOP)/final.gds: export GDS_ALLOW_EMPTY := fakeram.*
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
+	$(call stream_layout,$(TOP),wce_top,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x256.lef $(TILE)/abstract/wce_tile.lef,$(abspath $(TILE)/final.gds))

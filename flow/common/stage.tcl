@@ -12,14 +12,80 @@ proc ::sta::sta_warn {id message} {
 # The kit's Liberty repeats a harmless warning thousands of times
 suppress_message STA 1212
 
-# Read the kit's Liberty at one corner (SS, TT or FF) for the given threshold voltages
-proc read_asap7_liberty {corner flavours} {
+# Read the kit's Liberty at one corner (SS, TT or FF) for the given threshold voltages,
+# into an analysis corner if one is named
+proc read_asap7_liberty {corner flavours {analysis ""}} {
   set folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set where [expr {$analysis eq "" ? {} : [list -corner $analysis]}]
   foreach flavour $flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $folder/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*] 0]
+      read_liberty {*}$where [lindex [lsort [glob $folder/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*]] 0]
     }
   }
+}
+
+# Cells that repair must not use: the smallest drives, the cells without a scan twin, and the
+# clock gates and scan flops, which only the RTL and the scan swap place
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Read a stage's database at the slow and the fast corner, then its constraints. After the
+# clock tree the SDC is read with clock_tree_built set and the parasitics estimated first, so
+# that the port budgets count from the tree's mean arrival.
+proc open_stage_corners {odb sdc {parasitics none}} {
+  global dont_use_cells
+  read_db $odb
+  define_corners slow fast
+  read_asap7_liberty SS {LVT RVT SLVT} slow
+  read_asap7_liberty FF {LVT RVT SLVT} fast
+  foreach {corner file} [stage_macro_liberty] {
+    read_liberty -corner $corner $file
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_clock_wire_rc
+  set_dont_use $dont_use_cells
+  set ::clock_tree_built [expr {$parasitics ne "none"}]
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
+  read_sdc $sdc
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -$parasitics
+  }
+}
+
+# Estimate clock wires on M5, because the platform's default clock resistance is that of the thin layers
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -layer M5
+}
+
+# Macro views by corner; a level with macros overrides this
+proc stage_macro_liberty {} {
+  return {}
+}
+
+# Report the clock insertion from the clock port to every register and macro clock pin, and
+# stop if it exceeds the limit
+proc report_insertion {clock limit report} {
+  set worst 0.0
+  set least 1e9
+  set sinks 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set worst [expr {max($worst, $arrival)}]
+    set least [expr {min($least, $arrival)}]
+    incr sinks
+  }
+  set out [open $report w]
+  puts $out [format "clock %s: %d sinks, insertion %.1f to %.1f ps, limit %.1f ps" $clock $sinks $least $worst $limit]
+  close $out
+  report_clock_skew -digits 1 >> $report
+  puts [format "clock %s: %d sinks, insertion %.1f to %.1f ps" $clock $sinks $least $worst]
+  if {$sinks == 0} {
+    utl::error FLW 20 "clock $clock reaches no register"
+  }
+  return [list $least $worst]
 }
 
 # Read a stage's database, its Liberty and its constraints

@@ -10,15 +10,26 @@ set tile_view 1
 set corner $::env(ABSTRACT_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set source $::env(ABSTRACT_SOURCE)
-open_stage $build/$source.odb $sdc $corner
-estimate_parasitics -placement
+read_db $build/$source.odb
+read_asap7_liberty $corner {LVT RVT SLVT}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Time the routed tile on its extracted parasitics, an earlier stage on estimates
+set routed [expr {$source eq "final"}]
+if {$routed} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built $routed
+read_sdc $sdc
 
 # The top applies its own derates and uncertainty to every arc of the view, so take the tile's out
 unset_timing_derate
 set_clock_uncertainty 0 [get_clocks clk]
 
 # Count the clock tree into the arcs once there is one
-if {![string match {[1-5]_*} $source]} {
+if {$routed} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]

@@ -26,3 +26,16 @@ set place_density 0.70
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set insertion_limit 165
+set setup_margin 10
+set hold_margin 12
+
+# Routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

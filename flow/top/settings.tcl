@@ -149,3 +149,32 @@ proc require_macros_legal {} {
   }
   puts "macros: [llength $boxes] fixed on the grid, inside the core, without overlap"
 }
+
+# Macro views for the slow and the fast corner
+proc stage_macro_liberty {} {
+  global platform srams tile_views
+  set views {}
+  foreach corner {slow fast} {
+    foreach sram $srams {
+      lappend views $corner $platform/lib/NLDM/$sram.lib
+    }
+    lappend views $corner $tile_views/wce_tile_$corner.lib
+  }
+  return $views
+}
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set insertion_limit 380
+set sram_lead 25
+set sram_tap_reach 60
+set setup_margin 10
+set hold_margin 10
+
+# Routing
+set routing_adjustment 0.25
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set top_routing_layer M7
