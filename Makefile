@@ -71,3 +71,9 @@ signoff: $(TILE)/final.gds $(TILE_ABSTRACT) $(TOP)/final.gds
 	step utilization_wce_top env UTILIZATION_EXPECTED=52 openroad -exit -no_init -no_splash -db $(TOP)/2_floorplan.odb scripts/utilization.tcl; \
 	if test -s $(OWN_CHECKS)/failed; then echo "signoff: failed: $$(tr '\n' ' ' < $(OWN_CHECKS)/failed)"; exit 1; fi; \
 	echo "signoff: every level and script passed"
+
+# Flat timing of the top with every tile as its netlist, and the stall slack into each tile
+FLAT_RUN ?= $(BUILD)
+.PHONY: flat-timing
+flat-timing: $(TILE)/final.odb $(TOP)/final.odb
+	FLAT_BUILD=$(BUILD) FLAT_RUN=$(FLAT_RUN) sta -no_init -no_splash -exit scripts/flat_timing.tcl
