@@ -109,6 +109,111 @@ set counts [count_flops]
 item "every flop a scan flop" \
   [expr {[dict get $counts scan] > 0 && [dict get $counts plain] == 0 && [dict get $counts other] == 0}] $counts
 
+# Follow a chain from scan_in[c] through each flop's QN to the next SI, across any buffers that
+# repair has put on the way, and return its flops and the fault that stopped it, if any
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  array set visited {}
+  while {1} {
+    set loads {}
+    set reached 0
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets current]
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          set reached 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend loads $inst
+        } elseif {[string match BUF* $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$reached && ![llength $loads]} {
+      return [list $flops ""]
+    }
+    if {[llength $loads] != 1 || $reached} {
+      return [list $flops "[$net getName] feeds [llength $loads] SI pins[expr {$reached ? " and scan_out\[$chain\]" : ""}]"]
+    }
+    set flop [lindex $loads 0]
+    if {[info exists visited([$flop getName])]} {
+      return [list $flops "[$flop getName] is reached twice"]
+    }
+    set visited([$flop getName]) 1
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return [list $flops "[$flop getName] has no QN net"]
+    }
+  }
+}
+
+# Scan chains, each from scan_in[c] to scan_out[c]
+set chained {}
+set lengths {}
+foreach chain {0 1} {
+  lassign [trace_chain $chain] flops fault
+  item "chain $chain" [expr {$fault eq "" && [llength $flops] > 0}] \
+    [expr {$fault eq "" ? "scan_in\[$chain\] to scan_out\[$chain\], [llength $flops] flops" : "broken after [llength $flops] flops: $fault"}]
+  lappend lengths [llength $flops]
+  foreach flop $flops {
+    lappend chained [$flop getName]
+  }
+}
+set unique [llength [lsort -unique $chained]]
+item "every scan flop on one chain" \
+  [expr {$unique == [llength $chained] && $unique == [dict get $counts scan]}] \
+  "[llength $chained] chained, $unique distinct, [dict get $counts scan] scan flops"
+item "chain lengths balanced" [expr {abs([lindex $lengths 0] - [lindex $lengths 1]) <= 2}] \
+  "[join $lengths { and }] flops (at most 2 apart)"
+
+# Scan enable of every flop and clock gate, through any buffers, on scan_en
+proc enable_source {net} {
+  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set off_enable {}
+set enable_pins 0
+array set sources {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match ICG* $master]} continue
+  incr enable_pins
+  set net [[$inst findITerm SE] getNet]
+  set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+  if {![info exists sources($key)]} {
+    set sources($key) [expr {$net eq "NULL" ? "" : [enable_source $net]}]
+  }
+  if {$sources($key) ne "scan_en"} {
+    lappend off_enable [$inst getName]
+  }
+}
+item "SE on scan_en" [expr {![llength $off_enable] && $enable_pins > 0}] \
+  [expr {[llength $off_enable] ? "[llength $off_enable] not, first [lindex $off_enable 0]" : "$enable_pins flops and clock gates"}]
+
 # Low-Vt share
 set flavours [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
