@@ -480,11 +480,14 @@ issue register holds a step cycle.
 
 The readout watches only tile 00's ``res_valid``, since the tiles run in
 lock-step. It issues one tile per cycle from the cycle after the toggle. The
-tile's result passes a capture register per tile row in the spine and a
-multiplexer at the foot, and enters a four-entry queue whose head is the
-``res_data`` register. A beat reaches the port three cycles after its issue.
-The readout issues only while fewer than four beats are outstanding, which
-keeps ``res_ready`` out of the stall path.
+tile's result passes a capture register per tile row in the spine, which also
+holds the row's column select and its turn on the bus, and a register at the
+foot. It then enters a six-entry queue in the stream band beside the ``res_*``
+pins, whose head is the ``res_data`` register. A beat reaches the port four
+cycles after its issue. The queue returns a registered copy of each transfer
+to the foot, and the readout issues only while fewer than six beats are
+outstanding by that count. This keeps ``res_ready`` inside the stream band and
+out of the stall path, and the stream still runs at one beat per cycle.
 
 Units
 -----
@@ -682,8 +685,9 @@ west of the spine (R0, pins facing east), columns 2 and 3 east of it (MY, pins
 facing west). Channels between tiles are at most 10 um wide. South of the array
 a row of macros holds the activation pairs, set A macro m facing set B macro m
 across a pin channel, and the two kernel banks facing each other. The stream
-logic runs along the south edge, the aligner, sequencer and readout sit at the
-foot of the spine, and the ring node sits at the west end of the macro row. The
+logic, the result queue included, runs along the south edge, the aligner,
+sequencer and readout sit at the foot of the spine, and the ring node sits at
+the west end of the macro row. The
 spine beside each tile row holds that row's stall copy, reset copy,
 distribution registers and readout capture register. The top is routed on M1
 to M7, and M8 and M9 carry power. Its height is at most 1.3 times its width,

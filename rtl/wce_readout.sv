@@ -19,11 +19,15 @@ module wce_readout (
   output logic [127:0]       res_data
 );
 
-  // Beats issued and not yet sent. Four cover the loop from an issue to the pop that frees
-  // its place, so the stream runs at one beat per cycle without res_ready in the issue.
-  localparam int QUEUE_DEPTH = 4;
+  // Beats issued and not yet counted back. The queue beside the res_* pins returns a registered
+  // copy of each transfer, so a place is freed six cycles after its issue at the earliest, and
+  // six places keep the stream at one beat per cycle without res_ready in the issue.
+  localparam int QUEUE_DEPTH = 6;
+  localparam int SLOTS = QUEUE_DEPTH - 1;
 
   logic [2:0] outstanding_q;
+  logic       room_q;
+  logic       sent_q;
   logic       pop;
   logic       issue;
 
@@ -31,6 +35,7 @@ module wce_readout (
   logic seen_q;
   logic reading_q;
   logic [3:0] tile_q;
+  logic last_tile_q;
   logic start;
   logic reading;
 
@@ -42,45 +47,44 @@ module wce_readout (
       seen_q <= 1'b0;
       reading_q <= 1'b0;
       tile_q <= 4'd0;
+      last_tile_q <= 1'b0;
     end else begin
       if (start) begin
         seen_q <= result_toggle;
       end
 
-      reading_q <= reading & ~(issue & (tile_q == 4'd15));
+      reading_q <= reading & ~(issue & last_tile_q);
 
       if (issue) begin
         tile_q <= tile_q + 4'd1;
+        last_tile_q <= tile_q == 4'd14;
       end
     end
   end
 
-  // issue one tile per cycle while there is room
-  assign pop = res_valid & res_ready;
-  assign issue = reading & (outstanding_q != 3'(QUEUE_DEPTH));
+  // issue one tile per cycle while the queue has room
+  assign issue = reading & room_q;
 
-  // prepare both counts, pop picks one
-  logic [2:0] outstanding_kept;
-  logic [2:0] outstanding_popped;
+  // Keep the room flag in a register of its own, so that the count's adder stays out of the
+  // stall path through the release below.
+  logic [2:0] outstanding_next;
 
-  assign outstanding_kept = issue ? outstanding_q + 3'd1 : outstanding_q;
-  assign outstanding_popped = issue ? outstanding_q : outstanding_q - 3'd1;
+  assign outstanding_next = outstanding_q + 3'(issue) - 3'(sent_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= 3'd0;
+      room_q <= 1'b1;
     end else begin
-      outstanding_q <= pop ? outstanding_popped : outstanding_kept;
+      outstanding_q <= outstanding_next;
+      room_q <= outstanding_next != 3'(QUEUE_DEPTH);
     end
   end
 
-  // capture control, one copy per tile row
-  logic [3:0]      capture_q;
-  logic [3:0][1:0] capture_column_q;
-  logic [1:0]      capture_row_q;
-  logic            write_q;
-  logic [1:0]      write_row_q;
-  logic            last_issued_q;
+  // capture control at the foot
+  logic [3:0] capture_q;
+  logic       write_q;
+  logic       last_issued_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,16 +96,8 @@ module wce_readout (
         capture_q[row] <= issue & (tile_q[3:2] == 2'(row));
       end
       write_q <= |capture_q;
-      last_issued_q <= issue & (tile_q == 4'd15);
+      last_issued_q <= issue & last_tile_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
-      capture_column_q[row] <= tile_q[1:0];
-    end
-    capture_row_q <= tile_q[3:2];
-    write_row_q <= capture_row_q;
   end
 
   // A result is held from its first byte write until its last tile is issued. That tile is
@@ -110,7 +106,7 @@ module wce_readout (
   logic held_q;
   logic release_result;
 
-  assign release_result = (reading & (tile_q == 4'd15) & (outstanding_q != 3'(QUEUE_DEPTH))) | last_issued_q;
+  assign release_result = (issue & last_tile_q) | last_issued_q;
   assign result_busy_next = result_write | (held_q & ~release_result);
 
   always_ff @(posedge clk) begin
@@ -121,12 +117,24 @@ module wce_readout (
     end
   end
 
-  // capture one tile per row register in the spine
+  // Capture one tile per row register in the spine. The column select and the row's turn on the
+  // bus are registered in each row, so that no select crosses the spine in the cycle it is used.
   logic [3:0][127:0] row_data;
 
   for (genvar row = 0; row < 4; row++) begin : g_row
-    logic row_clock;
+    logic [1:0]   column_q;
+    logic         selected_q;
+    logic         row_clock;
     logic [127:0] data_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_q <= tile_q[1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      selected_q <= capture_q[row];
+    end
 
     wce_clock_gate u_gate_row (
       .clk     (clk),
@@ -136,24 +144,41 @@ module wce_readout (
     );
 
     always_ff @(posedge row_clock) begin
-      data_q <= tile_results[4 * row + capture_column_q[row]];
+      data_q <= tile_results[4 * row + column_q];
     end
 
-    assign row_data[row] = data_q;
+    assign row_data[row] = data_q & {128{selected_q}};
   end
 
-  // select the row at the foot
-  logic [127:0] incoming;
+  // register the selected row at the foot
+  logic         foot_valid_q;
+  logic [127:0] foot_data_q;
+  logic         foot_clock;
 
-  assign incoming = row_data[write_row_q];
+  wce_clock_gate u_gate_foot (
+    .clk     (clk),
+    .enable  (write_q),
+    .scan_en (scan_en),
+    .gclk    (foot_clock)
+  );
 
-  // The queue is the res_data register at its head and three slots behind it, written in turn.
+  always_ff @(posedge foot_clock) begin
+    foot_data_q <= row_data[0] | row_data[1] | row_data[2] | row_data[3];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      foot_valid_q <= 1'b0;
+    end else begin
+      foot_valid_q <= write_q;
+    end
+  end
+
+  // The queue is the res_data register at its head and five slots behind it, written in turn.
   // Every beat is also written to a slot, so the slot enables never wait for res_ready.
-  localparam int SLOTS = QUEUE_DEPTH - 1;
-
-  logic [1:0] write_slot_q;
-  logic [1:0] read_slot_q;
-  logic [1:0] stored_q;
+  logic [2:0] write_slot_q;
+  logic [2:0] read_slot_q;
+  logic [2:0] stored_q;
   logic [SLOTS - 1:0][127:0] slot_data;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -162,13 +187,13 @@ module wce_readout (
 
     wce_clock_gate u_gate_slot (
       .clk     (clk),
-      .enable  (write_q & (write_slot_q == 2'(slot))),
+      .enable  (foot_valid_q & (write_slot_q == 3'(slot))),
       .scan_en (scan_en),
       .gclk    (slot_clock)
     );
 
     always_ff @(posedge slot_clock) begin
-      data_q <= incoming;
+      data_q <= foot_data_q;
     end
 
     assign slot_data[slot] = data_q;
@@ -179,20 +204,21 @@ module wce_readout (
   logic         head_source;
   logic [127:0] head_next;
 
-  assign stored = stored_q != 2'd0;
-  assign head_source = write_q | stored;
-  assign head_next = stored ? slot_data[read_slot_q] : incoming;
+  assign stored = stored_q != 3'd0;
+  assign head_source = foot_valid_q | stored;
+  assign head_next = stored ? slot_data[read_slot_q] : foot_data_q;
 
   // Let res_ready only select between prepared cases, because it arrives late in the cycle.
   logic       head_load;
   logic       valid_next;
-  logic [1:0] stored_popped;
-  logic [1:0] stored_kept;
+  logic [2:0] stored_popped;
+  logic [2:0] stored_kept;
 
+  assign pop = res_valid & res_ready;
   assign head_load = pop ? head_source : (~res_valid & head_source);
   assign valid_next = pop ? head_source : (res_valid | head_source);
-  assign stored_popped = stored_q + 2'(write_q) - 2'(head_source);
-  assign stored_kept = res_valid ? stored_q + 2'(write_q) : stored_popped;
+  assign stored_popped = stored_q + 3'(foot_valid_q) - 3'(head_source);
+  assign stored_kept = res_valid ? stored_q + 3'(foot_valid_q) : stored_popped;
 
   logic head_clock;
   logic [127:0] head_q;
@@ -221,16 +247,16 @@ module wce_readout (
   // A beat that goes straight to the head is also written to a slot, and both pointers pass it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot_q <= 2'd0;
-      read_slot_q <= 2'd0;
-      stored_q <= 2'd0;
+      write_slot_q <= 3'd0;
+      read_slot_q <= 3'd0;
+      stored_q <= 3'd0;
     end else begin
-      if (write_q) begin
-        write_slot_q <= (write_slot_q == 2'(SLOTS - 1)) ? 2'd0 : write_slot_q + 2'd1;
+      if (foot_valid_q) begin
+        write_slot_q <= (write_slot_q == 3'(SLOTS - 1)) ? 3'd0 : write_slot_q + 3'd1;
       end
 
       if (head_load) begin
-        read_slot_q <= (read_slot_q == 2'(SLOTS - 1)) ? 2'd0 : read_slot_q + 2'd1;
+        read_slot_q <= (read_slot_q == 3'(SLOTS - 1)) ? 3'd0 : read_slot_q + 3'd1;
       end
 
       stored_q <= pop ? stored_popped : stored_kept;
@@ -238,14 +264,18 @@ module wce_readout (
   end
 
   // Count each transfer from a registered copy of it, a cycle late, to keep res_ready out of
-  // the counters' carry logic. The job therefore ends one cycle after its last beat has left.
-  logic sent_q;
+  // the counters' carry logic and the issue. The counters take a second copy at the foot,
+  // because the first stands beside the res_* pins. The job therefore ends two cycles after its
+  // last beat has left.
+  logic counted_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sent_q <= 1'b0;
+      counted_q <= 1'b0;
     end else begin
       sent_q <= pop;
+      counted_q <= sent_q;
     end
   end
 
@@ -258,11 +288,11 @@ module wce_readout (
   logic        channel_sent;
   logic        job_clock;
 
-  assign channel_sent = sent_q & (beat_q == 4'd15);
+  assign channel_sent = counted_q & (beat_q == 4'd15);
 
   wce_clock_gate u_gate_job (
     .clk     (clk),
-    .enable  (sent_q | job_start | ~rst_n),
+    .enable  (counted_q | job_start | ~rst_n),
     .scan_en (scan_en),
     .gclk    (job_clock)
   );
