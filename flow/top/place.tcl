@@ -14,8 +14,9 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # Fence the spine's per-row registers beside their tile row, the ring node at the west end of
-# the macro row, and the sequencer, aligner and readout at the foot of the spine. The fences are
-# drawn here, after the scan swap, which replaces every flop.
+# the macro row, the result queue in the stream band below the res_* pins, and the sequencer,
+# aligner and the rest of the readout at the foot of the spine. The fences are drawn here, after
+# the scan swap, which replaces every flop.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc bounds {name} {
@@ -35,8 +36,23 @@ for {set row 0} {$row < 4} {incr row} {
   dict set fences spine_row_$row [list [list $spine_left [expr {$bottom - $tile_channel / 2}] $spine_right [expr {$top + $tile_channel / 2}]] \
     [list "u_distribution.g_row\[$row\]." "u_readout.g_row\[$row\]." "u_sequencer.stall_row\[$row\]" "u_reset_pipeline.tile_rst_n\[$row\]"]]
 }
-lassign [bounds u_act_buffer.u_set_a_0.u_macro] row_west -> -> sram_top
+lassign [bounds u_act_buffer.u_set_a_0.u_macro] row_west sram_bottom -> sram_top
 dict set fences ring_node [list [list $core_left $core_bottom [expr {$row_west - $pair_gap}] $sram_top] {u_ring_node.}]
+
+# Span the result pins for the queue's fence. Its prefixes come before the readout's own.
+set result_pins {}
+foreach bterm [$block getBTerms] {
+  if {[string match res_* [$bterm getName]]} {
+    lappend result_pins [expr {double([[$bterm getBBox] xMin]) / $dbu}]
+  }
+}
+if {[llength $result_pins] != 130} {
+  utl::error FLW 17 "expected 130 res_* pins, found [llength $result_pins]"
+}
+set result_west [expr {[tcl::mathfunc::min {*}$result_pins] - $tile_channel}]
+set result_east [expr {[tcl::mathfunc::max {*}$result_pins] + $tile_channel}]
+dict set fences result_band [list [list $result_west $core_bottom $result_east [expr {$sram_bottom - $macro_halo}]] \
+  {u_readout.res_ u_readout.g_slot u_readout.u_gate_head u_readout.stored_q u_readout.read_slot_q u_readout.write_slot_q u_readout.sent_q}]
 set foot_top [expr {[lindex [bounds u_tile_01] 1] - $tile_channel / 2}]
 dict set fences spine_foot [list [list [expr {$spine_left - $tile_width}] [expr {$sram_top + $macro_halo}] [expr {$spine_right + $tile_width}] $foot_top] \
   {u_sequencer. u_act_buffer.u_aligner. u_readout. u_distribution.weight_root u_distribution.u_gate_root u_reset_pipeline.}]
@@ -63,6 +79,34 @@ foreach inst [$block getInsts] {
 
 # Place globally with timing weights
 global_placement -timing_driven -density $place_density
+
+# Take the logic between res_ready and the queue's registers into the queue's fence as well.
+# res_ready arrives late, and the placer left this logic at the foot, where the registers stood
+# before the fence moved them.
+set ready_cone {}
+set seen [dict create]
+set front [list [[$block findBTerm res_ready] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      lappend ready_cone $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set front $next
+}
+dict lappend members result_band {*}$ready_cone
+puts "fence result_band takes [llength $ready_cone] cells between res_ready and its registers"
 
 # Move every member that the placer left outside its fence to the nearest point inside it.
 # The placer's own regions diverged on these nearly empty fences (GPL-0307), so the fences are
