@@ -80,3 +80,43 @@ tree.
      - not run
      - 174,614 um2 with macros, 53 %
      - :doc:`top_placement` (change not taken)
+   * - top-p4
+     - ``wce_top``
+     - placement
+     - -283.0
+     - -64,994
+     - not run
+     - not run
+     - not run
+     - 175,188 um2 with macros, 53 %
+     - :doc:`top_placement` (change not taken)
+   * - top-p5
+     - ``wce_top``
+     - placement
+     - -130.1
+     - -2,448
+     - not run
+     - not run
+     - not run
+     - 175,168 um2 with macros, 53 %
+     - :doc:`top_placement`
+   * - top-p6
+     - ``wce_top``
+     - placement
+     - -65.8
+     - -182.6
+     - not run
+     - not run
+     - not run
+     - 175,105 um2 with macros, 53 %
+     - :doc:`top_placement`
+   * - top-p7
+     - ``wce_top``
+     - placement
+     - +10.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 175,107 um2 with macros, 53 %
+     - :doc:`top_placement`

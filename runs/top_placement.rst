@@ -165,3 +165,175 @@ the ``res_*`` pins instead of inside the fence at the foot of the spine.
 Not run: timing repair at placement, hold, the FF corner, clock tree and
 routing. The tile's side of every boundary path rests on its placed abstract,
 so those figures are estimates.
+
+top-p4: result queue beside the pins, fence only
+------------------------------------------------
+
+The tile views were rebuilt, so top-p2 was first run again on them. It gave the
+same figures (WNS -209.3 ps, TNS -17,453 ps, stall +177.4 ps), and its worst
+path shows why the readout fails:
+
+.. code-block:: text
+
+   slack -209.3  u_readout.write_row_q[0] -> u_readout.res_data[9]
+     125.1  u_readout.write_row_q[0]/QN   (285,220)   foot
+     520.3  place17376/Y                  (294,498)   beside tile row 3
+     650.2  _24815_/Y  OA211x2            (290,490)   row select term
+     918.4  _24816_/Y  AO21x1             (288,314)
+    1077.7  u_readout.res_data[9]/D       (287,219)   foot
+
+The row select leaves the foot, climbs 280 um to the multiplexer term that the
+placer put beside row 3's capture register, and the data comes back down. The
+head register stands at the top edge of the foot's fence, 219 um above the
+``res_*`` pins.
+
+In top-p4 only the placement changed. A new fence in the stream band below the
+``res_*`` pins took the head register, ``res_valid``, the slots, their pointers
+and the registered transfer. The foot's multiplexer then had to reach the band
+in the same cycle, and the head register's inputs failed by 283.0 ps
+(TNS -64,994 ps). The fence alone was not taken.
+
+top-p5: readout pipeline
+------------------------
+
+The readout's RTL changed so that no path crosses the spine or the macro row
+with logic on it:
+
+- Each tile row registers its own copy of the column select (kept through
+  synthesis) and its turn on the bus, and gates its capture register onto the
+  bus. The foot only ORs the four rows into a new foot register.
+- The queue is six deep (head and five slots) and sits in the band beside the
+  ``res_*`` pins. It returns a registered copy of each transfer, which frees a
+  place at the foot, so ``res_ready`` drives only the queue's own registers.
+  The loop from an issue to the freed place is six cycles, and six places
+  keep the stream at one beat per cycle.
+- The queue's room and the last tile are registered flags, which shortens the
+  readout's share of the stall path.
+
+A beat now reaches ``res_data`` four cycles after its issue instead of three.
+Nothing else at the ports changes.
+
+The foot register (+149 ps), the slots (+216 ps), the head register (+58 ps),
+``res_data`` to its port (+77 ps) and the row registers (+264 ps) all passed.
+45 endpoints failed, worst -130.1 ps. The registered transfer now stood in the
+band, 200 um from the job counters at the foot, and the counters' carry logic
+followed it (-130.1 ps at ``window_q``). The logic from ``res_ready`` to the
+queue's pointers had stayed at the foot, where the placer had put the queue's
+registers before the fence moved them (-124.0 ps). The sequencer's
+``active_q`` failed by 12.4 ps, because its logic was placed near the
+configuration registers at the west edge.
+
+top-p6: the job counters count at the foot
+------------------------------------------
+
+The job counters now take a second registered copy of each transfer, at the
+foot, so the job ends two cycles after its last beat has left instead of one.
+The other 39 failing endpoints cleared, and only the paths from ``res_ready``
+were left:
+
+.. code-block:: text
+
+   slack -65.8  res_ready -> u_readout.read_slot_q[2]
+     425.0  res_ready
+     522.0  wire3826/A  BUFx6f        (278,153)   above the macro row
+     869.4  _40636_/Y   AND2x2        (291,163)
+     923.0  u_readout.read_slot_q[2]/D  (295,29)  stream band
+
+About 150 ps of the path is wire from the pin up to the logic and back down to
+the registers.
+
+Two ways of moving that logic with its registers were tried on the same
+netlist and not taken. A second global placement around the fixed fence
+members stalled at an overflow of 0.29 after 700 iterations and was stopped.
+Placing the queue's registers in the band before global placement, one column
+per ``res_data`` bit, gave WNS -247.1 ps and 163 failing endpoints. The
+placer moved the stream writers' logic, which shares the band, and paths in the
+kernel store, the activation writer, the job counters, the reset pipeline and
+the sequencer failed instead.
+
+top-p7: res_ready's logic beside its pin
+----------------------------------------
+
+After global placement, the flow now follows ``res_ready`` forward to the first
+registers and clock gates and adds every cell on the way (34 in this run) to
+the queue's fence, so that they are moved into the band with the registers.
+The netlist is that of top-p6.
+
+.. code-block:: text
+
+   fence result_band takes 34 cells between res_ready and its registers
+   fence result_band    819 cells,   819 moved in
+   timing: WNS 10.1 ps, TNS 0.0 ps
+
+The top meets timing after placement at SS with ideal clocks. The worst path
+is now inside the queue, from the read pointer through the slot multiplexer
+into the head register (+10.1 ps), which is short of the 30 ps wanted for the
+clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-p2
+     - top-p5
+     - top-p6
+     - top-p7
+   * - WNS at SS (ps)
+     - -209.3
+     - -130.1
+     - -65.8
+     - +10.1
+   * - TNS at SS (ps)
+     - -17,453
+     - -2,448
+     - -182.6
+     - 0
+   * - failing endpoints
+     - 255
+     - 45
+     - 6
+     - 0
+   * - head register inputs (ps)
+     - -209.3
+     - +58.0
+     -
+     - +10.1
+   * - ``res_data`` to its ports (ps)
+     - -73.6
+     - +77.2
+     -
+     -
+   * - paths from ``res_ready`` (ps)
+     - -46.8
+     - -124.0
+     - -65.8
+     - passing
+   * - stall into the tiles, worst (ps)
+     - +177.4 (``u_tile_33``)
+     - +229.3
+     - +190.4
+     - +190.4
+   * - cells at synthesis, flops
+     - 24,830, 4,964
+     - 25,449, 5,360
+     - 25,489, 5,361
+     - 25,489, 5,361
+   * - SLVT share
+     - 3.5 %
+     - 1.6 %
+     - 4.1 %
+     - 4.1 %
+
+The readout's new registers add 397 flops. The die grew from 513.81 x 656.64
+um to 514.08 x 656.91 um at the same 52 % starting utilization.
+
+The RTL of top-p6 and top-p7 passes the bench, coverage and mutants
+(``signoff run signoff/wce_top.toml --only lock,design,bench,coverage,mutants``)
+and the four-state reset check, which still fails on its fault
+(``tests/faults/xcheck_readout_seen_reset.patch``). Figures marked with a dash
+were not read. The runs used 2 to 6 threads. A placement took 17 to 24
+minutes, and the power grid stage 13 to 17 minutes.
+
+Not run: timing repair at placement, hold, the FF corner, clock tree and
+routing. The tile's side of every boundary path rests on its placed abstract,
+so these figures are estimates.

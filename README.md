@@ -18,15 +18,15 @@ trees, routing, GDS and the sign-off run of every check are still to come, and
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty | WNS +6.1 ps, placed, ideal clock | tile-p3 |
-| core clock, top | 943 ps at SS, 5 % OCV, 28 ps uncertainty | WNS -209.3 ps, placed, ideal clock (readout foot multiplexer) | top-p2 |
+| core clock, top | 943 ps at SS, 5 % OCV, 28 ps uncertainty | WNS +10.1 ps, placed, ideal clock | top-p7 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
 | results | bit-exact to the model, stalls at random cycles | all 11 bench runs pass | `signoff --only bench` |
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-p3 |
 | top outline | height at most 1.3 x width, 52 % | 515.16 x 657.99 um (1.277), 52.0 % | top-p1 |
-| SLVT share | at most 32 % of cells per level | tile 18.8 %, top 3.5 % | tile-p3, top-p2 |
-| stall into every tile | positive slack at SS | +177.4 ps worst (u_tile_33), placed | top-p2 |
+| SLVT share | at most 32 % of cells per level | tile 18.8 %, top 4.1 % | tile-p3, top-p7 |
+| stall into every tile | positive slack at SS | +190.4 ps worst (u_tile_33), placed | top-p7 |
 | clock insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
 | static IR drop | 1.0 % tile, 2.0 % top | not measured | |
 | timing at FF, hold | met | not measured | |
@@ -70,11 +70,10 @@ writes its database and reports under `build/`.
 
 ## Status
 
-- Placed timing at SS is met in the tile (+6.1 ps). The top misses by 209.3 ps
-  (run top-p2), all in the readout's path from the foot multiplexer into the
-  result queue and a few `res_ready` endpoints. A change of the readout's
-  selects (run top-p3) was not taken because it made the stall path fail. The
-  next step places the result head register beside the `res_*` pins.
+- Placed timing at SS is met in the tile (+6.1 ps) and at the top (+10.1 ps,
+  run top-p7), after the readout was pipelined and its result queue placed
+  beside the `res_*` pins. The top's margin is less than the 30 ps wanted for
+  the clock tree and routing, and its worst path is inside the queue.
 - Not yet built: scan chain stitching, clock trees, routing, GDS, the hand-off
   views (only placed abstracts of the tile exist), and `make signoff`.
 - Not yet written: the flat timing script, the stall slack report per tile,
