@@ -1,7 +1,9 @@
 # Mersin-WCE tile constraints
 
-# Both modes read this file. Sign-off names the mode in SIGNOFF_MODE, and the flow runs func.
-set mode func
+# Both modes read this file. Sign-off names the mode in SIGNOFF_MODE. The flow names none and runs
+# at the functional period with scan_en free, so that the scan enable tree is buffered and the shift
+# paths get hold repair.
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
@@ -23,7 +25,16 @@ set_timing_derate -late -net_delay 1.05
 
 # Scan enable
 # Hold scan_en at 0 in func and at 1 in shift, because it selects the scan input of every flop and opens every clock gate.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$mode ne "flow"} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Time the free scan enable of the flow for hold only. It is constant in the functional mode and
+# switches at the shift period in shift mode, where sign-off times its setup, so its setup at the
+# functional period would only make repair chase a path that never runs at that rate.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Spine drivers and loads
 # Leave the drivers out when you write a timing view for the top (set tile_view to 1 first), because

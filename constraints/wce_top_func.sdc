@@ -22,8 +22,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 
 # Scan enable
 # Hold scan_en at 0, because in this mode it must keep every flop on its functional input and
-# leave every clock gate to its enable.
-set_case_analysis 0 [get_ports scan_en]
+# leave every clock gate to its enable. The flow reads this file without SIGNOFF_MODE and leaves
+# scan_en free, so that the scan enable tree is buffered and the shift paths get hold repair.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Time the flow's free scan enable for hold only. It is constant in this mode and switches at the
+# shift period in shift mode, where sign-off times its setup, so its setup at the functional period
+# would only make repair chase a path that never runs at that rate.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -68,6 +78,8 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 set_input_delay {*}$outside -max 377 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$outside -max 377 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 377 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[32]}]

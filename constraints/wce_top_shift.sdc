@@ -68,6 +68,8 @@ for {set chain 0} {$chain < 32} {incr chain} {
 }
 set_input_delay {*}$outside -max 4000 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[32]}]

@@ -24,7 +24,7 @@ tile-ci: $(TILE)/5_place.odb
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 is
 # barred because it has no scan twin, which leaves every flop a DFFHQN for the scan swap. The list
 # is not in the stamp, so a change of it needs a clean build folder.
-STAMP_tile_synth := $(TILE_RTL) $(TILE_SDC) flow/tile/config.mk
+STAMP_tile_synth := $(TILE_RTL) flow/tile/config.mk
 
 $(TILE)/1_synth.odb: $(BUILD)/stamps/tile_synth.sum
 	@echo "== tile synthesis"
@@ -47,7 +47,7 @@ tile_stage = @echo "== tile $(2)"; mkdir -p $(TILE)/reports; \
 STAMP_tile_floorplan := flow/tile/floorplan.tcl $(TILE_SDC) $(TILE_COMMON)
 STAMP_tile_pdn := flow/tile/pdn.tcl $(TILE_COMMON)
 STAMP_tile_scan := flow/tile/scan.tcl flow/common/scan.tcl $(TILE_COMMON)
-STAMP_tile_place := flow/tile/place.tcl $(TILE_SDC) $(TILE_COMMON)
+STAMP_tile_place := flow/tile/place.tcl flow/common/stitch.tcl $(TILE_SDC) $(TILE_COMMON)
 
 $(TILE)/2_floorplan.odb: $(TILE)/1_synth.odb $(BUILD)/stamps/tile_floorplan.sum
 	$(call tile_stage,2_floorplan,floorplan)

@@ -23,7 +23,7 @@ top-ci: $(TOP)/5_place.odb
 # The platform overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 is
 # barred because it has no scan twin. The list is not in the stamp, so a change of it needs a
 # clean build folder.
-STAMP_top_synth := $(TOP_RTL) constraints/wce_top_func.sdc flow/top/config.mk flow/top/keep_copies.tcl $(TILE_ABSTRACT)
+STAMP_top_synth := $(TOP_RTL) rtl/wce_tile.sv flow/top/config.mk flow/top/keep_copies.tcl
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP))/orfs \
 	TOP_RTL="$(abspath $(TOP_RTL))" TOP_SDC=$(abspath constraints/wce_top_func.sdc) TOP_VT="$(TOP_VT)" \
@@ -31,7 +31,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_ABSTRACT_LEF=$(abspath $(TILE)/abstract/wce_tile.lef) TILE_ABSTRACT_LIB=$(abspath $(TILE)/abstract/wce_tile_slow.lib) \
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-$(TOP)/1_synth.v: $(TILE_ABSTRACT) $(BUILD)/stamps/top_synth.sum
+# The tile is a black box here, so only its ports, which its RTL gives, are in the stamp.
+$(TOP)/1_synth.v: | $(TILE_ABSTRACT)
+$(TOP)/1_synth.v: $(BUILD)/stamps/top_synth.sum
 	@echo "== top synthesis"
 	rm -rf $(TOP)/orfs
 	mkdir -p $(TOP)/reports
@@ -54,7 +56,7 @@ top_stage = @echo "== top $(2)"; mkdir -p $(TOP)/reports; \
 STAMP_top_floorplan := flow/top/floorplan.tcl $(TOP_SDC) $(TOP_COMMON)
 STAMP_top_pdn := flow/top/pdn.tcl $(TOP_COMMON)
 STAMP_top_scan := flow/top/scan.tcl flow/common/scan.tcl $(TOP_COMMON)
-STAMP_top_place := flow/top/place.tcl flow/top/image.py $(TOP_SDC) $(TOP_COMMON)
+STAMP_top_place := flow/top/place.tcl flow/common/stitch.tcl flow/top/image.py $(TOP_SDC) $(TOP_COMMON)
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(TILE_ABSTRACT) $(BUILD)/stamps/top_floorplan.sum
 	$(call top_stage,2_floorplan,floorplan)

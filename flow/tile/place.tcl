@@ -16,6 +16,10 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Place globally with timing weights
 global_placement -timing_driven -density $place_density
 
+# Stitch the two scan chains by location
+source flow/common/stitch.tcl
+stitch_tile_chains $build/reports/5_place_chains.rpt
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
