@@ -129,6 +129,10 @@ dict for {fence entry} $fences {
   puts [format "fence %-12s %5d cells, %5d moved in" $fence [llength [dict get $members $fence]] $moved]
 }
 
+# Stitch the scan chains by location, each core chain through its tile
+source flow/common/stitch.tcl
+stitch_top_chains $build/reports/5_place_chains.rpt
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
