@@ -11,8 +11,8 @@ threads=${SCAN_THREADS:-4}
 seed=${SCAN_SEED:-1}
 tile_netlist=${SCAN_TILE_NETLIST:-$build/wce_tile/final.v}
 top_netlist=${SCAN_TOP_NETLIST:-$build/wce_top/final.v}
-tile_chains=${SCAN_TILE_CHAINS:-$build/wce_tile/reports/5_place_scan.rpt}
-top_chains=${SCAN_TOP_CHAINS:-$build/wce_top/reports/5_place_scan.rpt}
+tile_chains=${SCAN_TILE_CHAINS:-$build/wce_tile/reports/5_place_chains.rpt}
+top_chains=${SCAN_TOP_CHAINS:-$build/wce_top/reports/5_place_chains.rpt}
 liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 fail() {
