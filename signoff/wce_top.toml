@@ -99,3 +99,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the scan ports with outputs tied low"
+
+# Raw resets
+# Shift mode is not searched for crossings, so the resets are listed for func alone and shift has
+# no entries of its own.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_pipeline.u_sync_core_reset.meta", "u_ring_node.u_sync_core_reset.meta"]
+modes = ["func"]
+reason = "rst_n reaches only two wce_sync chains of plain flops: u_reset_pipeline on clk, which starts the core reset pipeline, and u_ring_node on ring_clk, which clears the ring half of the crossing and answers busy while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_node.u_sync_ring_reset.meta", "u_config.u_sync_ring_reset.meta"]
+modes = ["func"]
+reason = "ring_rst_n reaches only two wce_sync chains of plain flops: u_ring_node on ring_clk, which resets the ring node, and u_config on clk, which clears the core half of the crossing"
+
+# Request and acknowledge toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle"]
+to = ["u_config.u_sync_request.meta"]
+reason = "The ring node inverts request_toggle once for each core access and launches no other access until the acknowledge returns. u_sync_request brings the level to clk, where it is compared with request_seen."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge_toggle"]
+to = ["u_ring_node.u_sync_acknowledge.meta"]
+reason = "The configuration inverts acknowledge_toggle once for each request that it executes. u_sync_acknowledge brings the level to ring_clk, where it is compared with acknowledge_seen."
+
+# Request fields and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+reason = "The request fields are loaded at or before the ring_clk edge that inverts request_toggle and are held until the acknowledge returns. The core reads them only through request_event (the synchronized toggle against request_seen), in the enables of u_gate_read, u_gate_layer and u_gate_windows and in the job_start input."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.acknowledge_data"]
+to = ["u_ring_node.held_data"]
+reason = "acknowledge_data is loaded at the clk edge that inverts acknowledge_toggle and is held until the next read request. The ring node takes it through u_gate_held, whose enable is the synchronized acknowledge against acknowledge_seen and a read."
