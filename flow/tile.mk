@@ -95,10 +95,10 @@ stream_layout = @echo "== $(2) layout"; \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(ASAP7_LEFS) $(3) --reference-dir $(1) && \
 	klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(ASAP7_GDS) $(4)" \
-	  -rd seal_file="" -rd layer_map="" -rd out_file=$(1)/final.gds.new -rd tech_file=$(1)/klayout.lyt \
+	  -rd seal_file="" -rd layer_map="" -rd out_file=$(1)/final.new.gds -rd tech_file=$(1)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/reports/final_gds.log 2>&1 || \
 	  { tail -20 $(1)/reports/final_gds.log; exit 1; }; \
-	mv $(1)/final.gds.new $(1)/final.gds
+	mv $(1)/final.new.gds $(1)/final.gds
 
 $(TILE)/final.gds: $(TILE)/final.odb
 	$(call stream_layout,$(TILE),wce_tile,,)

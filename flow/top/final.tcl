@@ -6,7 +6,12 @@ source flow/top/clock.tcl
 
 read_db $build/8_route.odb
 
-# Fill the rows and join the fillers to the supplies
+# Fill the rows and join the fillers to the supplies. Each row takes the fillers of the
+# threshold voltage of its neighbours' implant.
+set filler_cells {}
+foreach flavour {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $filler_cells
 global_connect
 require_legal $build/reports/9_final_legal.rpt

@@ -59,36 +59,12 @@ proc open_top_stage {odb {corner SS}} {
   source $platform/setRC.tcl
 }
 
-# Stop on an unconstrained endpoint or a missing port delay. The one exception is a scan_out
-# port fed from a tile whose abstract has no arc to scan_out yet, because the tile's chains are
-# stitched in its own flow; such ports are listed and counted, never passed silently.
+# Stop on an unconstrained endpoint or a missing port delay
 proc require_top_constrained {report} {
-  check_setup -verbose > $report
-  set stream [open $report]
-  set lines [split [read $stream] "\n"]
-  close $stream
-  set tile_scan_timed [llength [get_timing_edges -to [get_pins {u_tile_00/scan_out[0]}]]]
-  set section ""
-  set waiting {}
-  set faults {}
-  foreach line $lines {
-    if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} continue
-    if {![regexp {^  (\S+)$} $line -> name]} continue
-    if {$section eq "unconstrained endpoints" && !$tile_scan_timed && [regexp {^scan_out\[([0-9]+)\]$} $name -> chain]
-        && $chain < 32} {
-      lappend waiting $name
-    } else {
-      lappend faults "$section: $name"
-    }
+  if {![check_setup -verbose > $report]} {
+    utl::error FLW 20 "timing is not fully constrained, see $report"
   }
-  if {[llength $faults]} {
-    utl::error FLW 20 "timing is not fully constrained ([llength $faults] items), see $report"
-  }
-  if {[llength $waiting]} {
-    puts "constraints: [llength $waiting] scan_out ports wait for the tile's scan chains, every other endpoint constrained"
-  } else {
-    puts "constraints: every endpoint constrained"
-  }
+  puts "constraints: every endpoint constrained"
 }
 
 # Stop on a supply pin that is not on its net. The grid itself is checked once, where it is
