@@ -153,7 +153,7 @@ proc join_net {top tile_nets tile_pins} {
     lassign [split [lindex $pin 0] :] instance port
     if {[dict exists $tile_pins [lindex $pin 0]]} {
       dict set renamed [lindex $pin 0] $name:$base
-      set tile_net [dict get $tile_nets $port]
+      set tile_net [dict get $tile_nets [string map {\\ ""} $port]]
       set total [expr {$total + [dict get $tile_net total]}]
       set own [dict create [lindex [lindex [dict get $tile_net ports] 0] 0] $name:$base]
       foreach inner [dict get $tile_net pins] {
@@ -320,8 +320,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
   set_propagated_clock [all_clocks]
 
   # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift mode the clock
-  # would stop at every gate. Move the case value from scan_en to the scan flops' SE pins, which
-  # keeps every flop on its scan input and leaves the gates open and timed.
+  # would stop at every gate. Move the case value from scan_en to the scan flops' SE pins, and
+  # drop the gates' checks on ENA and SE, which a gate held open does not have.
   if {$mode eq "shift"} {
     set flop_enables {}
     foreach pin [get_pins -hierarchical */SE] {
@@ -334,7 +334,10 @@ if {[info exists ::env(FLAT_SESSION)]} {
     }
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 $flop_enables
-    progress "shift: scan_en held at 1 on [llength $flop_enables] scan flops instead of the port"
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+    set_disable_timing -from CLK -to ENA $gates
+    set_disable_timing -from CLK -to SE $gates
+    progress "shift: scan_en held at 1 on [llength $flop_enables] scan flops instead of the port, [llength $gates] gates open"
   }
 
   # Time every path, inside the tiles too
@@ -393,7 +396,10 @@ if {[info exists ::env(FLAT_SESSION)]} {
     [lindex $earliest 1] [lindex $latest 1] [llength $sinks] [dict get $results skew]]
 
   # Find the stall's worst paths into each tile
-  if {$level eq "top"} {
+  # In shift mode every gate is open and the stall has no path, so only the functional mode has them.
+  if {$mode ne "func"} {
+    set stall_inputs {}
+  } elseif {$level eq "top"} {
     set stall_inputs [lmap tile $tiles {list $tile [get_pins $tile/stall]}]
   } else {
     set stall_inputs [list [list wce_tile [get_ports stall]]]
@@ -430,7 +436,9 @@ if {[info exists ::env(FLAT_SESSION)]} {
   puts $report [format "%-22s %10.1f ps  %s" "latest insertion" [dict get $results insertion_max] [dict get $results latest_sink]]
   puts $report [format "%-22s %10.1f ps" "skew" [dict get $results skew]]
   puts $report ""
-  puts $report [format "%-12s %10s %10s  %s" "stall into" "setup" "hold" "worst setup path"]
+  if {[llength $stall_inputs]} {
+    puts $report [format "%-12s %10s %10s  %s" "stall into" "setup" "hold" "worst setup path"]
+  }
   foreach input $stall_inputs {
     set tile [lindex $input 0]
     puts $report [format "%-12s %10.1f %10.1f  %s -> %s" $tile [dict get $results stall_setup/$tile] \
@@ -445,7 +453,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
   report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
   report_checks -path_delay min -format full_clock_expanded -digits 1
   report_clock_skew -digits 1
-  foreach {check side} {setup max hold min} {
+  foreach {check side} [expr {[llength $stall_inputs] ? {setup max hold min} : {}}] {
     set worst ""
     foreach input $stall_inputs {
       if {$worst eq "" || [dict get $results stall_$check/[lindex $input 0]] < [dict get $results stall_$check/[lindex $worst 0]]} {
@@ -512,12 +520,21 @@ if {$level eq "top"} {
       puts "FLAT TIMING FAIL: tile net [dict get $net name] joins [llength [dict get $net ports]] ports"
       exit 1
     }
-    dict set tile_nets [lindex [lindex [dict get $net ports] 0] 0] $net
+    dict set tile_nets [string map {\\ ""} [lindex [lindex [dict get $net ports] 0] 0]] $net
   }
   close $inner
   unset tile_blocks
 
   lassign [split_spef $top_spef] top_header top_names top_blocks
+  foreach unit {T_UNIT C_UNIT R_UNIT DIVIDER DELIMITER} {
+    regexp -line "^\\*$unit\\s+(.*)\$" $top_header -> top_unit
+    regexp -line "^\\*$unit\\s+(.*)\$" $tile_header -> tile_unit
+    if {![info exists top_unit] || ![info exists tile_unit] || $top_unit ne $tile_unit} {
+      puts "FLAT TIMING FAIL: the two SPEFs differ in *$unit, or lack it"
+      exit 1
+    }
+    unset top_unit tile_unit
+  }
   set joined [open $out/wce_top_joined.spef w]
   puts -nonewline $joined $top_header
   set tile_pins [dict create]
@@ -533,7 +550,7 @@ if {$level eq "top"} {
     foreach pin [dict get $net pins] {
       if {[lsearch -exact [lindex $pin 1] wce_tile] < 0} continue
       lassign [split [lindex $pin 0] :] instance port
-      if {[dict exists $tile_nets $port]} {
+      if {[dict exists $tile_nets [string map {\\ ""} $port]]} {
         dict set own_pins [lindex $pin 0] 1
         dict set tile_pins $instance 1
       } else {
@@ -549,7 +566,10 @@ if {$level eq "top"} {
     puts "FLAT TIMING FAIL: the top's SPEF joins [dict size $tile_pins] tiles, expected $tiles_expected"
     exit 1
   }
-  progress "joined $joined_nets nets across [dict size $tile_pins] tile edges, [llength $open_pins] tile pins without a net inside"
+  progress "joined $joined_nets nets across [dict size $tile_pins] tile edges"
+  if {[llength $open_pins]} {
+    progress "[llength $open_pins] tile pins have no net inside the tile: [lrange $open_pins 0 7]"
+  }
 }
 
 set queue {}
@@ -643,7 +663,7 @@ dict for {name session} $sessions {
     }
   }
   set stall_count [llength [dict keys $result stall_setup/*]]
-  if {$stall_count != ($level eq "top" ? $tiles_expected : 1)} {
+  if {[string match func_* $name] && $stall_count != ($level eq "top" ? $tiles_expected : 1)} {
     lappend misses "$name: stall slack found for $stall_count tiles"
   }
   dict set figures $name $result
@@ -690,14 +710,14 @@ foreach stream [list stdout $summary] {
     "hold WNS" "hold TNS" "insertion" "skew" "stall set" "stall hold" time]
   dict for {name result} $figures {
     if {[llength [lmap key $keys {expr {[dict exists $result $key] ? $key : [continue]}}]] != [llength $keys]} continue
-    set stall_setup [dict values [dict filter $result key stall_setup/*]]
-    set stall_hold [dict values [dict filter $result key stall_hold/*]]
-    if {[llength $stall_setup] == 0 || [llength $stall_hold] == 0} continue
-    set stall_setup [tcl::mathfunc::min {*}$stall_setup]
-    set stall_hold [tcl::mathfunc::min {*}$stall_hold]
-    puts $stream [format "%-6s %-6s %10.1f %12.1f %10.1f %12.1f %10.1f %10.1f %10.1f %10.1f %6.0fs" {*}[split $name _] \
+    set stall {}
+    foreach check {setup hold} {
+      set values [dict values [dict filter $result key stall_$check/*]]
+      lappend stall [expr {[llength $values] ? [format %.1f [tcl::mathfunc::min {*}$values]] : "-"}]
+    }
+    puts $stream [format "%-6s %-6s %10.1f %12.1f %10.1f %12.1f %10.1f %10.1f %10s %10s %6.0fs" {*}[split $name _] \
       {*}[lmap key {setup_wns setup_tns hold_wns hold_tns insertion_max skew} {dict get $result $key}] \
-      $stall_setup $stall_hold [dict get $sessions $name seconds]]
+      {*}$stall [dict get $sessions $name seconds]]
   }
   dict for {name result} $figures {
     if {![dict exists $result earliest_sink]} continue
