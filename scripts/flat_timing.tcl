@@ -535,21 +535,40 @@ if {$level eq "top"} {
     }
     unset top_unit tile_unit
   }
+
+  # Find the tile instances in the top's netlist, and their names in the SPEF
+  set stream [open $top_netlist]
+  set instances [lmap {- name} [regexp -all -inline {\n\s*wce_tile\s+(\S+)\s*\(} [read $stream]] {set name}]
+  close $stream
+  set markers [lmap name $instances {string cat $name :}]
+  dict for {id name} $top_names {
+    if {$name in $instances} {
+      lappend markers "*$id:"
+    }
+  }
+
   set joined [open $out/wce_top_joined.spef w]
   puts -nonewline $joined $top_header
   set tile_pins [dict create]
   set joined_nets 0
   set open_pins {}
   foreach block $top_blocks {
-    if {[string first " *D wce_tile" $block] < 0} {
+    set marked 0
+    foreach marker $markers {
+      if {[string first $marker $block] >= 0} {
+        set marked 1
+        break
+      }
+    }
+    if {!$marked} {
       puts -nonewline $joined $block
       continue
     }
     set net [parse_net $block $top_names]
     set own_pins [dict create]
     foreach pin [dict get $net pins] {
-      if {[lsearch -exact [lindex $pin 1] wce_tile] < 0} continue
       lassign [split [lindex $pin 0] :] instance port
+      if {$instance ni $instances} continue
       if {[dict exists $tile_nets [string map {\\ ""} $port]]} {
         dict set own_pins [lindex $pin 0] 1
         dict set tile_pins $instance 1
