@@ -120,3 +120,33 @@ tree.
      - not run
      - 175,107 um2 with macros, 53 %
      - :doc:`top_placement`
+   * - tile-c1
+     - ``wce_tile``
+     - clock tree
+     - +10.1
+     - 0.0
+     - +11.8, 2,514 buffers
+     - not run
+     - not run
+     - 5,709 um2 with taps, 65.4 %
+     - :doc:`tile_clock`
+   * - tile-c5
+     - ``wce_tile``
+     - clock tree
+     - +16.2
+     - 0.0
+     - +11.2, 3,600 buffers
+     - not run
+     - not run
+     - 5,789 um2 with taps, 66.3 %
+     - :doc:`tile_clock` (change not taken)
+   * - tile-c6
+     - ``wce_tile``
+     - clock tree
+     - +9.9
+     - 0.0
+     - +11.8, 2,296 buffers
+     - not run
+     - not run
+     - 5,700 um2 with taps, 65.3 %
+     - :doc:`tile_clock`

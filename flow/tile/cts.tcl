@@ -6,9 +6,23 @@ source flow/tile/settings.tcl
 open_stage_corners $build/5_place.odb $sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Size up the clock gates
+# Repair never resizes them because ICG cells are dont_use, and an ICGx1 behind a slow tree edge
+# took up to 50 ps to reach the buffer beside it.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates: $gates as $clock_gate_cell"
+
 # Build the tree in LVT buffers, rooted at the east edge's clock pin
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_enable -sink_clustering_buffer $clock_sink_buffer \
+  -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets -dont_use_dummy_load
 detailed_placement
 

@@ -29,8 +29,10 @@ set top_routing_layer M5
 
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_cluster_size 20
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_sink_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_L
+set clock_cluster_size 30
 set clock_cluster_diameter 40
 set insertion_limit 165
 set setup_margin 10
