@@ -63,7 +63,7 @@ fi
 # Give every cell of the netlists a model. Cells without logic (taps, fill, decap) get an empty
 # module, and any other cell without a model fails.
 write_stubs() {
-  python3 - "$models" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$root/tb/fakeram_256x128.sv" \
+  python3 - "$models" "$root"/tb/cells/ICG*.v "$root/tb/fakeram_256x128.sv" \
     "$root/tb/fakeram7_256x256.sv" -- "$@" <<'EOF'
 import re, sys
 split = sys.argv.index('--')
@@ -148,7 +148,7 @@ for level in $levels; do
   timeout 3600 verilator --binary -j "$threads" --top-module scan_shift_tb $options \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
     -CFLAGS -O1 --Mdir "$folder/obj" -o scan_shift \
-    "$models" "$root/tb/cells/ICGx1_ASAP7_75t_L.v" "$folder/stubs.v" $netlists \
+    "$models" "$root"/tb/cells/ICG*.v "$folder/stubs.v" $netlists \
     "$root/tb/fakeram_256x128.sv" "$root/tb/fakeram7_256x256.sv" "$root/tb/scan_shift_tb.sv" > "$folder/compile.log" 2>&1
   status=$?
   compile_time=$((SECONDS - start))

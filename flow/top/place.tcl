@@ -133,6 +133,10 @@ dict for {fence entry} $fences {
 source flow/common/stitch.tcl
 stitch_top_chains $build/reports/5_place_chains.rpt
 
+# Put a buffer behind every input and ahead of every output, the scan ports included, so that
+# no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
