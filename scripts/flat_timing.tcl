@@ -136,11 +136,11 @@ proc escape_divider {name} {
   return [string map [list \x01 {\/}] [string map {/ {\/}} [string map [list {\/} \x01] $name]]]
 }
 
-# Join a top net with the tile port nets behind its tile pins into one net block. Every tile node
-# is renamed into the top net: the port becomes internal node base, node k of the tile net
-# becomes base + k + 1, and an instance pin gets the tile's path. A coupling capacitor is kept
-# as a grounded one on this net's node, as OpenSTA reads it without crosstalk analysis.
-proc join_net {top tile_nets tile_pins} {
+# Join a top net with the tile port nets behind its tile pins into one net block, in the top's
+# units. Every tile node is renamed into the top net: the port becomes internal node base, node k
+# of the tile net becomes base + k + 1, and an instance pin gets the tile's path. A coupling
+# capacitor of the tile is kept as a grounded one, as OpenSTA reads it without crosstalk analysis.
+proc join_net {top tile_nets tile_pins capacitance_scale resistance_scale} {
   set name [dict get $top name]
   set total [dict get $top total]
   set ports [dict get $top ports]
@@ -154,7 +154,7 @@ proc join_net {top tile_nets tile_pins} {
     if {[dict exists $tile_pins [lindex $pin 0]]} {
       dict set renamed [lindex $pin 0] $name:$base
       set tile_net [dict get $tile_nets [string map {\\ ""} $port]]
-      set total [expr {$total + [dict get $tile_net total]}]
+      set total [expr {$total + [dict get $tile_net total] * $capacitance_scale}]
       set own [dict create [lindex [lindex [dict get $tile_net ports] 0] 0] $name:$base]
       foreach inner [dict get $tile_net pins] {
         set path $instance/[escape_divider [lindex $inner 0]]
@@ -173,10 +173,10 @@ proc join_net {top tile_nets tile_pins} {
       }} $own $tile_name $base $name]
       foreach cap [dict get $tile_net caps] {
         set nodes [lmap node [lindex $cap 0] {{*}$rename_tile $node}]
-        lappend caps [list [lsearch -inline -not -exact $nodes ""] [lindex $cap 1]]
+        lappend caps [list [lsearch -all -inline -not -exact $nodes ""] [expr {[lindex $cap 1] * $capacitance_scale}]]
       }
       foreach resistor [dict get $tile_net resistors] {
-        lappend resistors [list [lmap node [lindex $resistor 0] {{*}$rename_tile $node}] [lindex $resistor 1]]
+        lappend resistors [list [lmap node [lindex $resistor 0] {{*}$rename_tile $node}] [expr {[lindex $resistor 1] * $resistance_scale}]]
       }
       incr base 1000000
     } else {
@@ -526,15 +526,28 @@ if {$level eq "top"} {
   unset tile_blocks
 
   lassign [split_spef $top_spef] top_header top_names top_blocks
-  foreach unit {T_UNIT C_UNIT R_UNIT DIVIDER DELIMITER} {
-    regexp -line "^\\*$unit\\s+(.*)\$" $top_header -> top_unit
-    regexp -line "^\\*$unit\\s+(.*)\$" $tile_header -> tile_unit
-    if {![info exists top_unit] || ![info exists tile_unit] || $top_unit ne $tile_unit} {
-      puts "FLAT TIMING FAIL: the two SPEFs differ in *$unit, or lack it"
+  foreach key {DIVIDER DELIMITER} {
+    if {![regexp -line "^\\*$key\\s+(\\S+)" $top_header -> top_value] || ![regexp -line "^\\*$key\\s+(\\S+)" $tile_header -> tile_value]
+        || $top_value ne $tile_value} {
+      puts "FLAT TIMING FAIL: the two SPEFs differ in *$key, or lack it"
       exit 1
     }
-    unset top_unit tile_unit
   }
+
+  # Scale the tile's capacitance and resistance into the top's units
+  set scales [dict create]
+  foreach {key units} {C_UNIT {FF 1e-15 PF 1e-12} R_UNIT {OHM 1 KOHM 1e3}} {
+    foreach header [list $top_header $tile_header] side {top tile} {
+      if {![regexp -line "^\\*$key\\s+(\\S+)\\s+(\\S+)" $header -> value unit] || ![dict exists $units $unit]} {
+        puts "FLAT TIMING FAIL: the $side SPEF has no *$key in [dict keys $units]"
+        exit 1
+      }
+      dict set scales $key $side [expr {$value * [dict get $units $unit]}]
+    }
+    dict set scales $key [expr {[dict get $scales $key tile] / [dict get $scales $key top]}]
+  }
+  set capacitance_scale [dict get $scales C_UNIT]
+  set resistance_scale [dict get $scales R_UNIT]
 
   # Find the tile instances in the top's netlist, and their names in the SPEF
   set stream [open $top_netlist]
@@ -576,7 +589,7 @@ if {$level eq "top"} {
         lappend open_pins [lindex $pin 0]
       }
     }
-    puts -nonewline $joined [join_net $net $tile_nets $own_pins]
+    puts -nonewline $joined [join_net $net $tile_nets $own_pins $capacitance_scale $resistance_scale]
     incr joined_nets
   }
   close $joined
