@@ -12,11 +12,10 @@ proc sram_clock_offsets {name} {
   set inputs [lsearch -all -inline -not -exact [lmap pin $inputs {get_full_name $pin}] $name/clk]
   set sum 0.0
   set count 0
-  foreach start [all_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+  foreach path [find_timing_paths -to [get_pins $inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
     if {[string first / [get_full_name $start]] < 0} continue
-    set clock [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
-    if {![llength $clock]} continue
-    set sum [expr {$sum + [get_property $clock arrival_max_rise]}]
+    set sum [expr {$sum + [get_property $start arrival_max_rise]}]
     incr count
   }
   if {$count == 0} {
