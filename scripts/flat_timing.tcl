@@ -13,8 +13,9 @@ proc setting {name default} {
 }
 
 # Inputs and limits
-# Paths count from the repository root. A run with FLAT_SKEW_LIMIT=1, or with FLAT_TOP_SPEF set to
-# the tile's SPEF, must print FLAT TIMING FAIL and exit 1.
+# Paths count from the repository root. FLAT_LEVEL=tile times the tile alone against its own
+# budget. A run with FLAT_SKEW_LIMIT=1, or with FLAT_TOP_SPEF set to the tile's SPEF, must print
+# FLAT TIMING FAIL and exit 1.
 set level [setting FLAT_LEVEL top]
 set build [setting FLAT_BUILD build]
 set out [file normalize [setting FLAT_OUT $build/flat]]
@@ -476,6 +477,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
 # ---------------------------------------------------------------------------------------------
 # Run one session for each mode and corner, at most FLAT_JOBS at a time
+# A session of the full top holds about 10 GB, so two run at a time unless told otherwise.
 set jobs [setting FLAT_JOBS 2]
 set run [setting FLAT_RUN $build]
 set stall_document [setting FLAT_STALL_DOCUMENT runs/stall_slack.rst]
