@@ -6,22 +6,49 @@ proc sram_clock_gate {name} {
   return [[[[$net getNet] getFirstOutput] getInst] getName]
 }
 
-# Return the mean clock arrival at the registers that launch into an SRAM, and the SRAM's own
+# Return the mean clock arrival at the registers that launch into an SRAM, and the SRAM's own.
+# The registers are found by walking back from its inputs through logic, up to eight levels,
+# because property queries on timing paths crash this OpenROAD once the tree is built.
 proc sram_clock_offsets {name} {
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set inputs [lsearch -all -inline -not -exact [lmap pin $inputs {get_full_name $pin}] $name/clk]
-  set sum 0.0
-  set count 0
-  foreach path [find_timing_paths -to [get_pins $inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    if {[string first / [get_full_name $start]] < 0} continue
-    set sum [expr {$sum + [get_property $start arrival_max_rise]}]
-    incr count
+  set block [ord::get_db_block]
+  set nets {}
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
   }
-  if {$count == 0} {
+  set seen [dict create]
+  set flops [dict create]
+  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        dict set flops [$inst getName] 1
+      } elseif {![$master isBlock]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[dict size $flops] == 0} {
     utl::error FLW 30 "no register launches into $name"
   }
-  return [list [expr {$sum / $count}] [get_property [get_pins $name/clk] arrival_max_rise]]
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach flop [dict keys $flops] {
+    set sum [expr {$sum + [get_property [get_pins $flop/CLK] arrival_max_rise]}]
+  }
+  return [list [expr {$sum / [dict size $flops]}] [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 
 # Walk a clock net up through buffers and inverters to the port or gate that starts its branch
@@ -52,6 +79,7 @@ proc retap_clock_gate {gate shift reach} {
   set current [$pin getNet]
   set root [clock_branch_root $current]
   lassign [$inst getLocation] x y
+  sta::worst_slack_cmd max
   set now [get_property [get_pins $gate/CLK] arrival_max_rise]
   set best ""
   set best_error [expr {abs($shift)}]
