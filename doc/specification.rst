@@ -831,3 +831,35 @@ keeps the hierarchy.
    * - reset pipeline
      - 7
      -
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7c8df77`` (the readout pipelined for placement).
+From there on an RTL change needs a reason from a report, a review finding or a
+failing test, and the change's record names it. The outlines below follow from
+the synthesized cell areas at the starting utilizations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area at synthesis
+     - Starting utilization
+     - Core
+     - Die
+   * - ``wce_tile``
+     - 5,056 um\ :sup:`2`
+     - 57.9 % (58 % planned)
+     - 93.42 x 93.42 um
+     - 97.74 x 97.74 um
+   * - ``wce_top``
+     - 3,254 um\ :sup:`2` of cells and 169,672 um\ :sup:`2` of tiles and SRAMs
+     - 52.0 % (52 % planned)
+     - 509.76 x 652.59 um
+     - 514.08 x 656.91 um, height 1.278 times the width
+
+The top's synthesis at the freeze has 25,489 cells and 5,361 flops without the
+tiles (run top-r1). The tile's core side is rounded up to the 0.27 um row grid,
+and the top's outline is set by the tile array, the spine and the macro row,
+so both land within 0.1 % of their planned utilization.

@@ -2,10 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) with
-5 % OCV derates and 28 ps setup uncertainty. Placement runs use ideal clocks and
-placement-estimated parasitics, so their slack is an estimate. No run has been
-routed yet, so the DRC column is empty. Hold is not judged before the clock
-tree.
+5 % OCV derates and 28 ps setup uncertainty, and hold is the worst of SS and FF.
+Placement runs use ideal clocks and placement-estimated parasitics, so their
+slack is an estimate. Routed runs give the extracted figures of their last
+stage, and the DRC column gives sign-off's count of judged markers.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +150,13 @@ tree.
      - not run
      - 5,700 um2 with taps, 65.3 %
      - :doc:`tile_clock`
+   * - tile-r1
+     - ``wce_tile``
+     - GDS, sign-off run
+     - +22.9
+     - 0.0
+     - +7.1
+     - 0
+     - 0 judged (10,694 in rules that stock blocks break too)
+     - 5,695 um2 cells, 9,553 um2 die
+     - :doc:`tile_route`

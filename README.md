@@ -9,32 +9,35 @@ top level (`wce_top`) with ten SRAM macros.
 
 ![Placed top level](runs/top_place.png)
 
-The design is not signed off. Both levels are placed at full size. Clock
-trees, routing, GDS and the sign-off run of every check are still to come, and
-`signoff/pending` lists each open item with its reason.
+The design is not signed off. The tile (`wce_tile`) has been taken to GDS and
+through a whole sign-off run (run tile-r1), in which every check that judges the
+design passed but one port-buffer item. The top (`wce_top`) has a clock tree
+that misses the insertion limit and is being routed (run top-r1).
+`signoff/pending` lists each open item with its figure.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty | WNS +6.1 ps, placed, ideal clock | tile-p3 |
-| core clock, top | 943 ps at SS, 5 % OCV, 28 ps uncertainty | WNS +10.1 ps, placed, ideal clock | top-p7 |
+| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +22.9 ps, hold +7.1 ps, routed and extracted, sign-off | tile-r1 |
+| core clock, top | as above | WNS +10.1 ps placed with ideal clocks (top-p7); -190.4 ps after the clock tree | top-p7, top-r1 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
-| results | bit-exact to the model, stalls at random cycles | all 11 bench runs pass | `signoff --only bench` |
-| tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-p3 |
-| top outline | height at most 1.3 x width, 52 % | 515.16 x 657.99 um (1.277), 52.0 % | top-p1 |
-| SLVT share | at most 32 % of cells per level | tile 18.8 %, top 4.1 % | tile-p3, top-p7 |
-| stall into every tile | positive slack at SS | +190.4 ps worst (u_tile_33), placed | top-p7 |
-| clock insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| static IR drop | 1.0 % tile, 2.0 % top | not measured | |
-| timing at FF, hold | met | not measured | |
+| results | bit-exact to the model, stalls at random cycles | all bench runs pass | sign-off `bench` |
+| tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
+| top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
+| SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
+| clock insertion | 595 ps from the top's pin, tiles included | tile alone 193 to 245 ps (plan: 165 ps); top flops 517 to 972 ps after the tree, not met | tile-r1, top-r1 |
+| clock skew | 100 ps | tile 48 ps (sign-off); top not met | tile-r1, top-r1 |
+| stall into every tile | positive slack at SS and FF | +190.4 ps worst placed (u_tile_33); not yet on the routed top | top-p7 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r1 |
+| power (workload, TT) | reported | tile 10.3 mW | tile-r1 |
 
-Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops (run
-tile-p3), against the plan's estimate of 25,000, and the top 25,119 cells
-without the tiles (run top-p1), against 14,000. The specification's section
-on size has the figures of both levels.
+Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
+the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
+without the tiles, against 14,000. The RTL is frozen at commit `7c8df77`, and
+the specification's sections on size and RTL freeze give both outlines.
 
 ## Using the repository
 
@@ -50,12 +53,18 @@ The test command, which CI runs through `.ci/run`, is:
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | model check, design, bench, coverage and mutants, the four-state reset check, the tile flow through placement with its floorplan check, and the early sign-off of both levels |
+| `make ci` | model check, design, bench, coverage and mutants, the four-state reset check, the tile flow through placement with its floorplan and scan check, and the early sign-off of both levels |
 | `make model` | the reference model's own check, and the test cases regenerated and compared |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make xcheck` | the four-state Icarus simulation of the reset |
-| `make tile-place`, `make top-place` | each level through placement |
+| `make tile-gds`, `make top-gds` | each level through clock tree, routing, fill and the merged GDS |
+| `make tile-abstract` | the tile's LEF and Liberty for the top, one corner a session |
+| `make flat-timing` | flat timing across both levels in OpenSTA, with the stall slack into every tile |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` at each, and the project's own scripts; it takes hours and runs outside CI |
 | `make early` | `signoff run --early` on both levels |
+
+The scan shift simulation runs as `bash scripts/scan_shift.sh` once both final
+netlists exist.
 
 `make` redoes a stage only when the content of its inputs changes. Every stage
 writes its database and reports under `build/`.
@@ -70,15 +79,22 @@ writes its database and reports under `build/`.
 
 ## Status
 
-- Placed timing at SS is met in the tile (+6.1 ps) and at the top (+10.1 ps,
-  run top-p7), after the readout was pipelined and its result queue placed
-  beside the `res_*` pins. The top's margin is less than the 30 ps wanted for
-  the clock tree and routing, and its worst path is inside the queue.
-- Not yet built: scan chain stitching, clock trees, routing, GDS, the hand-off
-  views (only placed abstracts of the tile exist), and `make signoff`.
-- Not yet written: the flat timing script, the stall slack report per tile,
-  and the scan shift simulation.
+- The tile is routed with no router marker and passes sign-off in every check
+  but `electrical/port_buffers` (`scan_in[0]` and `stall` met logic without a
+  buffer), which the placement stage now fixes, and `record`, which waits for
+  a whole run with `--record` (run tile-r2 rebuilds the tile from the
+  committed flow).
+- The top's clock tree is the main open item. The stock tree builder balances
+  the top's flops against the tiles' own insertion and delays the register
+  tree by a chain of delay buffers. Top flops are clocked 517 to 972 ps after
+  the pin, against 595 ps in all. The next step is a trunk of the project's
+  own from the clock pin up the spine, with a tap at each tile row.
+- The tile's insertion of 193 to 245 ps misses the plan's 165 ps for the tile.
+  The block-level limit of 595 ps leaves room for it only if the top's tree to
+  the tile pins stays under about 350 ps.
+- Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
+  search that mode for crossings, so the resets' crossing entries hold for the
+  functional mode alone.
 - The bench sees the design only at its ports, so stalls in each cycle of a
-  step are reached by construction and not observed. Three mutants survive
-  (a Y-register enable, a reset value in one multiplier, and a high window
-  counter bit that needs 16,384 windows).
+  step are reached by construction and not observed. Two mutants survive in
+  the tile's multiplier on the tile's run.
