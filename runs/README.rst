@@ -160,3 +160,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 judged (10,694 in rules that stock blocks break too)
      - 5,695 um2 cells, 9,553 um2 die
      - :doc:`tile_route`
+   * - top-r1
+     - ``wce_top``
+     - clock tree, routing running
+     - -190.4 after the tree
+     - -950
+     - +9.7
+     - not run
+     - not run
+     - 514.08 x 656.91 um die
+     - :doc:`top_route`
