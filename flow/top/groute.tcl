@@ -8,18 +8,11 @@ open_stage_corners $build/6_cts.odb $sdc placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
-# Route globally and time with the routes' parasitics
+# Route globally once, without the repair on the routes that the tile gets. At this size every
+# repair move with the routes' parasitics reruns the global router over the whole top, and the
+# incremental router crashed in the legalization that follows (GlobalRouter::addDirtyNet), so
+# the top's repair stays in the clock tree stage, on placement estimates.
 global_route -congestion_report_file $build/reports/7_groute_congestion.rpt
-estimate_parasitics -global_routing
-report_stage_timing $build/reports/7_groute_before_repair.rpt
-
-# Repair on the routes, and route the changes again
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/7_groute_congestion_repair.rpt
 require_legal $build/reports/7_groute_legal.rpt
 global_connect
 require_supply_pins
