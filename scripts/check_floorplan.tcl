@@ -176,9 +176,10 @@ item "every scan flop on one chain" \
 item "chain lengths balanced" [expr {abs([lindex $lengths 0] - [lindex $lengths 1]) <= 2}] \
   "[join $lengths { and }] flops (at most 2 apart)"
 
-# Scan enable of every flop and clock gate, through any buffers, on scan_en
+# Scan enable of every flop and clock gate, through any buffers, on scan_en. Repair buffers the
+# enable as chains up to about 40 deep, so the walk allows 200 hops.
 proc enable_source {net} {
-  for {set hop 0} {$hop < 16 && $net ne "NULL"} {incr hop} {
+  for {set hop 0} {$hop < 200 && $net ne "NULL"} {incr hop} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
