@@ -46,7 +46,10 @@ early: $(TILE)/5_place.odb $(TOP)/1_synth.v
 	signoff run signoff/wce_tile.toml --early $(TILE)/5_place.odb -j $(SIGNOFF_CORES) --out $(CI)/tile-early
 	signoff run signoff/wce_top.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) --out $(CI)/top-early
 
-ci: model function xcheck tile-ci early
+# CI synthesizes the top against the views of the placed tile, which give the same ports, so
+# that it stops at placement and needs no routed tile.
+ci: model function xcheck tile-ci
+	$(MAKE) --no-print-directory early TILE_ABSTRACT_SOURCE=5_place
 	@echo "ci: every check passed"
 
 # Full sign-off: both levels to layout, the sign-off command at each, then the project's own
