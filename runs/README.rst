@@ -162,11 +162,22 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`tile_route`
    * - top-r1
      - ``wce_top``
-     - clock tree, routing running
-     - -190.4 after the tree
-     - -950
-     - +9.7
-     - not run
+     - global routing; detailed routing stopped (out of memory)
+     - -197.5 at global route
+     - -43,803
+     - -30.1
+     - 0
      - not run
      - 514.08 x 656.91 um die
      - :doc:`top_route`
+   * - tile-r2
+     - ``wce_tile``
+     - GDS, sign-off run
+     - +34.0
+     - 0.0
+     - +7.9
+     - 0
+     - see :doc:`tile_route`
+     - 9,553 um2 die
+     - :doc:`tile_route`
+

@@ -127,3 +127,43 @@ Not met
 The clock insertion of 193 to 245 ps misses the plan's 165 ps for the tile.
 The clock tree record :doc:`tile_clock` has the cause and the change that
 followed.
+
+tile-r2: the committed flow from a clean build folder
+-----------------------------------------------------
+
+Run tile-r2 rebuilt the tile from the committed files with 4 threads, with
+every port buffered at placement and the clock gates sized to ICGx4
+(:doc:`tile_clock`). It reached GDS with no router marker, in seven router
+passes (10,900 markers after the first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-r1
+     - tile-r2
+   * - placed WNS
+     - +13.1 ps
+     - +13.1 ps
+   * - WNS after the tree and repair
+     - +10.1 ps
+     - +9.9 ps
+   * - final WNS, extracted
+     - +22.9 ps
+     - +34.0 ps
+   * - final hold WNS, extracted
+     - +7.1 ps
+     - +7.9 ps
+   * - insertion at SS from the port
+     - 192.8 to 245.4 ps
+     - 178.5 to 228.3 ps
+   * - stall worst slack
+     - +351.2 ps
+     - +330.7 ps
+   * - detailed routing time
+     - 3,305 s at 8 threads
+     - 5,831 s at 4 threads
+
+The top of run top-r1 uses the views of tile-r1, because it had started before
+tile-r2 finished.
+

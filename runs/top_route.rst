@@ -67,8 +67,39 @@ registers on each tap, and the stock builder only below the taps, so that the
 tile pins see about 200 ps and every flop about 400 ps. That needs another run
 of the top from its clock tree stage.
 
-Routing
+Global routing
+--------------
+
+Repair on the global routes was tried twice and given up for the top. With the
+routes' parasitics every repair move reran the global router over the whole top
+(``GlobalRouter::updateDirtyRoutes`` inside ``repair_design``, 25 minutes in
+without an end), and with placement estimates the incremental router crashed
+in the legalization after it (``GlobalRouter::addDirtyNet``, signal 11). The
+top's repair therefore stays in the clock tree stage, and global routing runs
+once. It had no overflow, and its report:
+
+.. code-block:: text
+
+   WNS                    -197.5 ps
+   TNS                    -43803.3 ps
+   hold WNS               -30.1 ps
+   insertion              526.4 to 1006.4 ps
+
+The worst setup path is the raw ``rst_n`` into its synchronizer, whose clock
+arrives 1 ns late. The hold misses are at the SRAM and synchronizer sinks that
+the tree clocks early or late.
+
+Detailed routing
+----------------
+
+Detailed routing was stopped by the machine's out-of-memory killer 30 minutes
+into its first pass, at 60 % of the die with 5,404 markers, when the router
+held 29 GB beside a sign-off run and CI. It was not run again in this session.
+The next run routes the top alone, after the clock trunk.
+
+Not run
 -------
 
-The run continues to routing with the tree as it is, so that every later check
-can be seen once.
+Detailed routing, fill and the GDS of the top, its sign-off run, flat timing
+across both levels, the stall report on the routed top and the scan shift
+simulation of its netlist.

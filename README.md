@@ -11,16 +11,17 @@ top level (`wce_top`) with ten SRAM macros.
 
 The design is not signed off. The tile (`wce_tile`) has been taken to GDS and
 through a whole sign-off run (run tile-r1), in which every check that judges the
-design passed but one port-buffer item. The top (`wce_top`) has a clock tree
-that misses the insertion limit and is being routed (run top-r1).
-`signoff/pending` lists each open item with its figure.
+design passed but one port-buffer item, since fixed in the flow and rebuilt as
+run tile-r2. The top (`wce_top`) is globally routed with a clock tree that
+misses the insertion limit, and its detailed routing has not completed (run
+top-r1). `signoff/pending` lists each open item with its figure.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +22.9 ps, hold +7.1 ps, routed and extracted, sign-off | tile-r1 |
-| core clock, top | as above | WNS +10.1 ps placed with ideal clocks (top-p7); -190.4 ps after the clock tree | top-p7, top-r1 |
+| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +22.9 ps, hold +7.1 ps, routed and extracted, sign-off (tile-r1); +34.0 ps and +7.9 ps in the flow's extraction (tile-r2) | tile-r1, tile-r2 |
+| core clock, top | as above | WNS +10.1 ps placed with ideal clocks (top-p7); -197.5 ps and hold -30.1 ps at global route | top-p7, top-r1 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -28,7 +29,7 @@ that misses the insertion limit and is being routed (run top-r1).
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included | tile alone 193 to 245 ps (plan: 165 ps); top flops 517 to 972 ps after the tree, not met | tile-r1, top-r1 |
+| clock insertion | 595 ps from the top's pin, tiles included | tile alone 179 to 228 ps (plan: 165 ps); top sinks 526 to 1006 ps at global route, not met | tile-r2, top-r1 |
 | clock skew | 100 ps | tile 48 ps (sign-off); top not met | tile-r1, top-r1 |
 | stall into every tile | positive slack at SS and FF | +190.4 ps worst placed (u_tile_33); not yet on the routed top | top-p7 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r1 |
@@ -84,6 +85,9 @@ writes its database and reports under `build/`.
   buffer), which the placement stage now fixes, and `record`, which waits for
   a whole run with `--record` (run tile-r2 rebuilds the tile from the
   committed flow).
+- The top's detailed routing was stopped by the out-of-memory killer at 60 %
+  of its first pass (29 GB beside other jobs), so the top has no GDS and no
+  sign-off run yet. It must run alone.
 - The top's clock tree is the main open item. The stock tree builder balances
   the top's flops against the tiles' own insertion and delays the register
   tree by a chain of delay buffers. Top flops are clocked 517 to 972 ps after
