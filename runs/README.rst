@@ -177,7 +177,11 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0.0
      - +7.9
      - 0
-     - see :doc:`tile_route`
-     - 9,553 um2 die
+     - 0 judged (10,729 in rules that stock blocks break too)
+     - 5,697 um2 cells, 9,553 um2 die
      - :doc:`tile_route`
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, as ``signoff run --record`` writes them. The tile's row is from run
+tile-r2.
 

@@ -167,3 +167,24 @@ passes (10,900 markers after the first).
 The top of run top-r1 uses the views of tile-r1, because it had started before
 tile-r2 finished.
 
+A whole sign-off run with ``--record`` on tile-r2 (a checkout of the committed
+files whose build folder was tile-r2's, 4 jobs, 49 minutes) passed every check
+that applies: 24 passed, and ``electrical/port_buffers`` is clean. It reported
+FAIL only because the pending list still named ``electrical`` and ``record``
+for the tile, and those rows are gone. The lock was not applicable in that
+checkout. It wrote the tile's row of ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-r2, sign-off
+   * - setup and hold slack
+     - +34.0 ps and +7.9 ps
+   * - power on the workload
+     - 10.35 mW
+   * - DRC markers judged
+     - 0, with 10,729 in rules that stock blocks break too
+   * - cell area, wire length
+     - 5,697 um2, 155,030 um
+

@@ -9,10 +9,8 @@ top level (`wce_top`) with ten SRAM macros.
 
 ![Placed top level](runs/top_place.png)
 
-The design is not signed off. The tile (`wce_tile`) has been taken to GDS and
-through a whole sign-off run (run tile-r1), in which every check that judges the
-design passed but one port-buffer item, since fixed in the flow and rebuilt as
-run tile-r2. The top (`wce_top`) is globally routed with a clock tree that
+The design is not signed off. The tile (`wce_tile`), rebuilt from the committed
+flow as run tile-r2, has passed every check of a whole sign-off run. The top (`wce_top`) is globally routed with a clock tree that
 misses the insertion limit, and its detailed routing has not completed (run
 top-r1). `signoff/pending` lists each open item with its figure.
 
@@ -80,11 +78,10 @@ writes its database and reports under `build/`.
 
 ## Status
 
-- The tile is routed with no router marker and passes sign-off in every check
-  but `electrical/port_buffers` (`scan_in[0]` and `stall` met logic without a
-  buffer), which the placement stage now fixes, and `record`, which waits for
-  a whole run with `--record` (run tile-r2 rebuilds the tile from the
-  committed flow).
+- The tile is routed with no router marker and passed every check of a whole
+  sign-off run on run tile-r2 (setup +34.0 ps, hold +7.9 ps, IR drop well under
+  its 1.0 %, no judged DRC marker). Its row of `runs/signoff.csv` comes from
+  that run.
 - The top's detailed routing was stopped by the out-of-memory killer at 60 %
   of its first pass (29 GB beside other jobs), so the top has no GDS and no
   sign-off run yet. It must run alone.
