@@ -18,7 +18,7 @@ top-r1). `signoff/pending` lists each open item with its figure.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +22.9 ps, hold +7.1 ps, routed and extracted, sign-off (tile-r1); +34.0 ps and +7.9 ps in the flow's extraction (tile-r2) | tile-r1, tile-r2 |
+| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
 | core clock, top | as above | WNS +10.1 ps placed with ideal clocks (top-p7); -197.5 ps and hold -30.1 ps at global route | top-p7, top-r1 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
@@ -28,10 +28,10 @@ top-r1). `signoff/pending` lists each open item with its figure.
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
 | clock insertion | 595 ps from the top's pin, tiles included | tile alone 179 to 228 ps (plan: 165 ps); top sinks 526 to 1006 ps at global route, not met | tile-r2, top-r1 |
-| clock skew | 100 ps | tile 48 ps (sign-off); top not met | tile-r1, top-r1 |
+| clock skew | 100 ps | tile 45 ps (sign-off); top not met | tile-r2, top-r1 |
 | stall into every tile | positive slack at SS and FF | +190.4 ps worst placed (u_tile_33); not yet on the routed top | top-p7 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r1 |
-| power (workload, TT) | reported | tile 10.3 mW | tile-r1 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r2 |
+| power (workload, TT) | reported | tile 10.35 mW | tile-r2 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -79,8 +79,8 @@ writes its database and reports under `build/`.
 ## Status
 
 - The tile is routed with no router marker and passed every check of a whole
-  sign-off run on run tile-r2 (setup +34.0 ps, hold +7.9 ps, IR drop well under
-  its 1.0 %, no judged DRC marker). Its row of `runs/signoff.csv` comes from
+  sign-off run on run tile-r2 (setup +34.0 ps, hold +7.9 ps, IR drop 0.23 %
+  against its 1.0 %, no judged DRC marker). Its row of `runs/signoff.csv` comes from
   that run.
 - The top's detailed routing was stopped by the out-of-memory killer at 60 %
   of its first pass (29 GB beside other jobs), so the top has no GDS and no
