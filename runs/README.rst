@@ -252,13 +252,33 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - top-r2
      - ``wce_top``
-     - detailed routing of top-g3, not finished when recorded
+     - detailed routing of top-g3, stopped in pass 51 of 64
      - -27.8 at global route
      - -446.5 at global route
      - -18.0 at global route
      - 0
-     - about 250 router markers after 22 to 29 passes
+     - 190 to 333 router markers from pass 17 on, 195 of 201 rect-only
      - 514.08 x 656.91 um die
+     - :doc:`top_route`
+   * - top-c5
+     - ``wce_top``
+     - clock tree, trunk rule at the layers' own widths
+     - -8.4
+     - -16.4
+     - +7.4
+     - not run
+     - not run
+     - as top-c2 (placement parasitics do not see the widths)
+     - :doc:`top_route`
+   * - top-g4
+     - ``wce_top``
+     - global routing of top-c5, resistance-aware
+     - -28.6
+     - -464.8
+     - -16.5
+     - 0
+     - not run
+     - flat spread 103 ps estimated
      - :doc:`top_route`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of

@@ -233,17 +233,61 @@ and 34 GB at peak). Router markers after each pass, from its log:
 
 .. code-block:: text
 
-   pass      0      1     2    3    4    5    6    7    8    9   10   11   12   13   14
-   markers 14769  3223  2571  805  544  502  448  377  365  344  280  252  248  241  227
-   pass     15     16    17   18   19   20   21   22   23   24   25   26   27   28   29
-   markers  215    209   333  286  272  263  252  251  ...                 258  252  250
+   pass      0      1     2    3    4    5    6    7    8    9   10   11   12
+   markers 14769  3223  2571  805  544  502  448  377  365  344  280  252  248
+   pass     13     14    15   16   17   18   19   20   21   22   23   24   25
+   markers  241    227   215  209  333  286  272  263  252  251  236  234  312
+   pass     26     27    28   29   30   31   32   33   34   35   36   37   38
+   markers  258    258   252  250  225  216  204  258  222  218  210  201  201
+   pass     39     40    41   42   43   44   45   46   47   48   49   50
+   markers  201    201   324  228  227  207  195  200  190  190  253  209
 
-The first pass took 26 minutes, the next about 20, and the later ones 2 to 3
-minutes each; from pass 11 on the count stayed near 250. The router's limit
-is 64 passes, so the run was still going when this record was written, and
-its marker report, the ECO, fill and the GDS come after it. Where the markers
-lie is not read yet. One candidate is the trunk rule's wide wires on M2 and M3
-(four times their width) at the pin buffers' pins.
+The first pass took 26 minutes, the later ones 2 to 12 minutes each. The run
+was stopped during pass 51, five hours in, before it wrote its database or
+its marker report. The log gives the markers by kind and layer after each
+pass; after pass 37:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     M5     M6
+   Metal Spacing        0      2      0      0      0
+   Rect Only            9      0     24    159      3
+   Short                2      2      0      0      0
+
+Rect-only markers are 195 of the 201. Every metal layer of the kit is rect-
+only with a table of legal widths (M2 and M3 0.018, 0.09 um, ...; M4 and M5
+0.024, 0.12 um, ...; M6 and M7 0.032, 0.16 um, ...), and the trunk's rule drew
+its wires at 0.072 um on M2 and M3, 0.048 um on M4 and M5 and 0.064 um on M6
+and M7: none of them a legal width. Off-track pins, the other known source of
+rect-only markers, were looked for: a probe script over the placed top (not
+kept) found every M4 and M5 pin of the 16 tiles, the 10 SRAMs and the 527
+ports on the top's routing tracks, at the layers' own width. The trunk's rule
+now keeps the layers' own widths, with spacing of 0.072 um, and the router's
+passes are bounded at 32, with the ECO's ten passes after them.
+
+Trunk rule at legal widths (runs top-c5, top-g4)
+------------------------------------------------
+
+Run top-c5 builds the tree with the new rule. Its figures equal top-c2's
+(WNS -8.4 ps, TNS -16.4 ps, hold +7.4 ps, flat estimate 545.7 to 622.8 ps),
+because placement parasitics do not see a rule's width. Global routing
+(top-g4, resistance-aware, 26 minutes) against top-g3 with the wide rule, from
+the stage's reports:
+
+.. code-block:: text
+
+                               top-g3 (wide rule)   top-g4 (own widths)
+   WNS / TNS (ps)              -27.8 / -446.5       -28.6 / -464.8
+   hold WNS (ps)               -18.0                -16.5
+   tile clock pins (ps)        346.6 to 398.8       394.8 to 440.1
+   top registers, SRAMs (ps)   548.1 to 622.0       562.6 to 633.4
+   flat estimate (ps)          487.7 to 622.0       536.0 to 639.1
+   flat spread (ps)            134.3                103.1
+   worst stall slack, SS (ps)  +21.9 (u_tile_33)    +33.9 (u_tile_30)
+
+The narrower wires make the clock later, by 14 to 48 ps at the tile pins, and
+more even. The flat insertion limit (595 ps) is missed by 44 ps and the
+spread limit (100 ps) by 3 ps before the ECO balances the tiles.
 
 Not run
 -------

@@ -135,12 +135,14 @@ set clock_gate_cell ICGx4_ASAP7_75t_L
 set delay_buffer BUFx2_ASAP7_75t_L
 # Longest trunk wire between repeaters (um)
 set trunk_step 120.0
-# The trunk's wires at twice the width on M4 to M7, spaced as the kit's table wants for wide
-# wires. The rule also makes M2 and M3 four times as wide, so that the global router, which
-# took the far tile pins' nets around the near tiles on M2 and M3 (180 ps to the pin at FF,
-# probe top-t3), keeps them on M4 to M7 and crosses the near tile on M6, as it did with a rule
-# as wide on every layer (probe top-t1: the far tile pins 13 to 30 ps after their buffers).
-set trunk_ndr {width {M2 0.072 M3 0.072 M4 0.048 M5 0.048 M6 0.064 M7 0.064} spacing {M2 0.072 M3 0.072 M4 0.072 M5 0.072 M6 0.072 M7 0.072}}
+# The trunk's wires at the layers' own width with wide spacing (0.072 um), which lowers their
+# coupling to the neighbouring signals. Every metal layer of the kit is rect-only with a width
+# table (M2 and M3 0.018, 0.09, ...; M4 and M5 0.024, 0.12, ...; M6 and M7 0.032, 0.16, ...), so
+# a wire of twice the width is no legal width: the detailed router left 159 rect-only markers
+# on M5, 24 on M4, 9 on M2 and 3 on M6 after 37 passes of run top-r2 (201 markers in all; its
+# marker report was not written, as the run was stopped at pass 51). The next legal
+# widths, five times the layers' own, would block whole rows on M2.
+set trunk_ndr {width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} spacing {M2 0.072 M3 0.072 M4 0.072 M5 0.072 M6 0.072 M7 0.072}}
 # A group within this of the target (ps) is left as it is
 set balance_tolerance 6.0
 # The SRAM clock gates are delayed a buffer at a time until the lead is within this (ps) above
@@ -345,7 +347,7 @@ proc build_clock_trunk {port} {
     }
     lappend taps [list $name clk_tap_$name [llength [dict get $members $name]] [llength $direct]]
   }
-  # Wide wires on the trunk, the H, the rows and the tile pins' nets
+  # Wide spacing on the trunk, the H, the rows and the tile pins' nets
   create_ndr -name clock_trunk -width [dict get $::trunk_ndr width] -spacing [dict get $::trunk_ndr spacing]
   set wide 0
   foreach net [$block getNets] {
@@ -354,7 +356,7 @@ proc build_clock_trunk {port} {
       incr wide
     }
   }
-  puts "clock trunk: $wide nets on wide wires"
+  puts "clock trunk: $wide nets on the trunk rule"
   set ::clock_trunk [dict create nodes $nodes pins $pin_drivers taps $taps]
   return $tree_nets
 }

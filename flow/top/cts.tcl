@@ -48,9 +48,9 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Estimate the clock wires on M7 from here on. The trunk's wide wires route at about M7's
-# resistance, where the M5 estimate read its stages 20 % slow (probe top-t1: the far tile pins
-# at 402 ps on the M7 estimate and at 377 to 396 ps on the global routes), and the trunk carries
+# Estimate the clock wires on M7 from here on. The trunk's long wires route on the upper
+# layers, where the M5 estimate read its stages 20 % slow (probe top-t1: the far tile pins at
+# 402 ps on the M7 estimate and at 377 to 396 ps on the global routes), and the trunk carries
 # most of the clock's wire.
 set_wire_rc -clock -layer M7
 estimate_parasitics -placement

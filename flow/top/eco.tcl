@@ -11,7 +11,7 @@ source flow/top/settings.tcl
 source flow/top/clock.tcl
 
 # Balance the tiles against the top's registers on the extracted clock. The tree stage balances
-# on placement estimates, and the resistance-aware global router took the trunk's wide nets to
+# on placement estimates, and the resistance-aware global router took the trunk's nets to
 # the tile pins 40 to 60 ps faster than estimated and by up to 52 ps apart (run top-g3), so that
 # the tiles' flops came early against the top's. Each tile pin that is early by more than a
 # delay buffer gets a chain ahead of its pin buffer, up to the point where the tile's latest
@@ -177,9 +177,9 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0} {
   global_connect
   require_legal $build/reports/8_eco_legal.rpt
   require_supply_pins
-  # The routed top keeps a tail of router markers that the main route's later passes clear at
-  # about 10 a pass of 2 minutes (run top-r2), and the ECO's routing would start those passes
-  # again over the whole die: it stops after the passes that route and clean the new nets.
+  # The routing stage's passes are bounded, and the ECO's routing would start the router's
+  # later passes again over the whole die: it stops after the passes that route and clean the
+  # new nets and the markers left from the routing stage.
   detailed_route -output_drc $build/reports/8_eco_drc.rpt -or_seed 42 -verbose 1 \
     -droute_end_iter $eco_route_passes
   set markers [detailed_route_num_drvs]
