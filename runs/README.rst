@@ -281,6 +281,17 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - flat spread 103 ps estimated
      - :doc:`top_route`
 
+   * - top-r3
+     - ``wce_top``
+     - detailed routing of top-g4, 32 passes
+     - -28.6 at global route
+     - -464.8 at global route
+     - -16.5 at global route
+     - 0
+     - 1 router marker (M3 spacing)
+     - 514.08 x 656.91 um die
+     - :doc:`top_route`
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's row is from run
 tile-r2.

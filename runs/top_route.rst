@@ -265,8 +265,8 @@ ports on the top's routing tracks, at the layers' own width. The trunk's rule
 now keeps the layers' own widths, with spacing of 0.072 um, and the router's
 passes are bounded at 32, with the ECO's ten passes after them.
 
-Trunk rule at legal widths (runs top-c5, top-g4)
-------------------------------------------------
+Trunk rule at legal widths (runs top-c5, top-g4, top-r3)
+--------------------------------------------------------
 
 Run top-c5 builds the tree with the new rule. Its figures equal top-c2's
 (WNS -8.4 ps, TNS -16.4 ps, hold +7.4 ps, flat estimate 545.7 to 622.8 ps),
@@ -288,6 +288,19 @@ the stage's reports:
 The narrower wires make the clock later, by 14 to 48 ps at the tile pins, and
 more even. The flat insertion limit (595 ps) is missed by 44 ps and the
 spread limit (100 ps) by 3 ps before the ECO balances the tiles.
+
+Run top-r3 routes top-g4 in detail (8 threads, 2 h 16 min, 32.5 GB at peak).
+Router markers after each pass, from its log:
+
+.. code-block:: text
+
+   pass      0     1     2    3    4    5    6    7   8   9  10  11  12 to 31
+   markers 14130  2723  1964  388  271  236  134  128  96  56   2   2   1
+
+No rect-only marker appears in any pass. The first pass took 36 minutes and
+the second 43; from pass 12 on each took seconds. The one marker left is a
+metal spacing on M3 between net ``_01638_`` and VSS at (313.16, 30.76) um,
+below the SRAM row (``8_route_drc.rpt``); the ECO's routing runs after it.
 
 Not run
 -------

@@ -60,6 +60,62 @@ proc eco_balance_tiles {report} {
   return $added
 }
 
+# The clock trunk names each net as the cell that drives it. OpenSTA reads a SPEF node
+# "name:index" as a pin of the cell of that name, so the extracted networks of those nets lost
+# their inner nodes: 461 drivers were partially annotated, the trunk read no wire delay and the
+# tile pins came at 173 to 237 ps, where the same routes with distinct names read 344 to 378 ps
+# (probe on run top-r3's database). Each net that shares a cell's name takes the suffix _net.
+proc rename_instance_named_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL"} {
+      utl::error FLW 31 "cannot rename net $name: $new exists"
+    }
+    $net rename $new
+    incr renamed
+  }
+  return $renamed
+}
+
+# Buffers and inverters whose output drives nothing are left from the placement's repair.
+# They are removed, and the nets that fed them are routed again.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set fed [dict create]
+  set removed 0
+  # A chain of such buffers goes one cell a round
+  while 1 {
+    set round 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+      set output [$inst findITerm Y]
+      if {$output eq "NULL"} continue
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        dict set fed [[$input getNet] getName] 1
+      }
+      if {$net ne "NULL"} {
+        dict unset fed [$net getName]
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr round
+    }
+    incr removed $round
+    if {$round == 0} break
+  }
+  return [list $removed [dict keys $fed]]
+}
+
 # Delay of one BUFx2 delay buffer at SS with its short nets (ps), as the tree stage measured it
 set eco_delay_unit 20.0
 
@@ -72,6 +128,7 @@ set eco_setup_margin 5
 proc eco_open {odb} {
   global sdc
   read_db $odb
+  set ::renamed [rename_instance_named_nets]
   define_corners slow fast
   read_asap7_liberty SS {LVT RVT SLVT} slow
   read_asap7_liberty FF {LVT RVT SLVT} fast
@@ -106,6 +163,7 @@ define_process_corner -ext_model_index 0 X
 eco_extract 8_eco_before
 lassign [eco_figures] worst total hold
 set report [open $build/reports/8_eco.rpt w]
+puts $report "nets renamed apart from their drivers: $::renamed"
 puts $report [format "before: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
 report_stage_timing $build/reports/8_eco_before_timing.rpt
 report_flat_insertion $build/reports/8_eco_before_flat_clock.rpt
@@ -119,13 +177,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+lassign [remove_unloaded_buffers] unloaded fed
+puts $report "unloaded buffers removed: $unloaded"
 set balanced [eco_balance_tiles $build/reports/8_eco_balance.rpt]
 puts $report "tile clock balance: $balanced delay buffers"
-if {$balanced > 0} {
+if {$balanced > 0 || $unloaded > 0} {
   lassign [eco_figures] worst total hold
 }
 
-if {$worst >= 0 && $hold >= 0 && $balanced == 0} {
+if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   puts $report "no repair: setup and hold are met"
   global_route -end_incremental
 } else {
@@ -153,6 +213,12 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0} {
   }
   # Take the wires off every net of a new, moved or resized cell
   set touched [dict create]
+  foreach name $fed {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
