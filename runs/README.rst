@@ -292,6 +292,27 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 514.08 x 656.91 um die
      - :doc:`top_route`
 
+   * - top-e1
+     - ``wce_top``
+     - ECO on top-r3, stopped in its routing
+     - -75.5 extracted before repair
+     - -1,523.7 extracted before repair
+     - 371 endpoints missed before repair
+     - not run
+     - 2.1 million router markers at 80 % of the first pass
+     - 507 hold buffers, 29 delay buffers, 37 buffers removed
+     - :doc:`top_route`
+   * - top-e2
+     - ``wce_top``
+     - ECO on top-r3 with the whole top routed again; running when recorded
+     - -75.5 extracted before repair
+     - -1,523.7 extracted before repair
+     - 371 endpoints missed before repair
+     - not run
+     - not finished
+     - as top-e1
+     - :doc:`top_route`
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's row is from run
 tile-r2.

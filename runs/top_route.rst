@@ -222,7 +222,7 @@ it repairs setup and hold.
 Detailed routing (run top-r2)
 -----------------------------
 
-The placement that runs top-c2 to top-r2 share, from the placement stage's picture
+The placement that runs top-c2 to top-e2 share, from the placement stage's picture
 (tiles blue, SRAMs orange, standard cells green):
 
 .. image:: top_place_r2.png
@@ -254,16 +254,16 @@ pass; after pass 37:
    Rect Only            9      0     24    159      3
    Short                2      2      0      0      0
 
-Rect-only markers are 195 of the 201. Every metal layer of the kit is rect-
-only with a table of legal widths (M2 and M3 0.018, 0.09 um, ...; M4 and M5
-0.024, 0.12 um, ...; M6 and M7 0.032, 0.16 um, ...), and the trunk's rule drew
-its wires at 0.072 um on M2 and M3, 0.048 um on M4 and M5 and 0.064 um on M6
-and M7: none of them a legal width. Off-track pins, the other known source of
-rect-only markers, were looked for: a probe script over the placed top (not
+Rect-only markers are 195 of the 201. Every metal layer of the kit is
+rect-only with a table of legal widths (M2 and M3 0.018, 0.09 um, ...; M4 and
+M5 0.024, 0.12 um, ...; M6 and M7 0.032, 0.16 um, ...), and the trunk's rule
+drew its wires at 0.072 um on M2 and M3, 0.048 um on M4 and M5 and 0.064 um on
+M6 and M7: none of them a legal width. Off-track pins, the other known source
+of rect-only markers, were looked for: a probe script over the placed top (not
 kept) found every M4 and M5 pin of the 16 tiles, the 10 SRAMs and the 527
 ports on the top's routing tracks, at the layers' own width. The trunk's rule
 now keeps the layers' own widths, with spacing of 0.072 um, and the router's
-passes are bounded at 32, with the ECO's ten passes after them.
+passes are bounded at 32.
 
 Trunk rule at legal widths (runs top-c5, top-g4, top-r3)
 --------------------------------------------------------
@@ -302,9 +302,64 @@ the second 43; from pass 12 on each took seconds. The one marker left is a
 metal spacing on M3 between net ``_01638_`` and VSS at (313.16, 30.76) um,
 below the SRAM row (``8_route_drc.rpt``); the ECO's routing runs after it.
 
+The extracted clock and the ECO (runs top-e1, top-e2)
+-----------------------------------------------------
+
+The ECO stage reads top-r3's database and extracts it (OpenRCX with the
+kit's rules). Its first attempt read the tile pins at 173.4 to 236.7 ps and
+the top's registers at 387.4 to 567.4 ps, and placed 123 delay buffers ahead
+of the tiles and 1,570 hold buffers; it was stopped there. A probe read the
+same SPEF into OpenSTA alone: ``report_parasitic_annotation`` found 461
+drivers partially annotated, and along the trunk every net's load pin had
+the same arrival as its driver, with no wire delay:
+
+.. code-block:: text
+
+   clk_pin_u_tile_00/Y   BUFx12f_ASAP7_75t_L   out 173.36  in 152.89
+   clk_row_0/Y           BUFx16f_ASAP7_75t_L   out 152.89  in 131.23
+   clk_h_low/Y           BUFx16f_ASAP7_75t_L   out 131.23  in 109.76
+   ...
+   clk_trunk_0/Y         BUFx16f_ASAP7_75t_L   out  30.67  in   7.19
+
+The trunk names each net as the cell that drives it (477 such nets, all in the
+clock), and the partially annotated drivers include these nets. A SPEF node
+``name:index`` of such a net reads like a pin of that cell, the likely reason
+for the lost inner nodes; the mechanism was not traced in the reader. With the
+nets renamed (``_net`` appended) and extracted again, no driver was partially
+annotated and the tile pins came at 344.5 to 397.0 ps. The ECO now renames
+them first. The tile has no such net. 71 drivers stay unannotated: outputs
+that nothing reads (16 read-data bits of each kernel-store SRAM and
+``res_valid`` of 15 tiles, the top reading only ``u_tile_00``'s) and 24
+buffers whose outputs drive nothing, left from the placement's repair; the ECO
+removes those buffers (37 with the chains ahead of them) and routes their
+input nets again.
+
+Run top-e1, with the renaming, read on the extracted top before any change
+(``8_eco_before_flat_clock.rpt``):
+
+.. code-block:: text
+
+   WNS -75.5 ps, TNS -1523.7 ps (extracted, both corners)
+   top registers and SRAMs  5263, 537.3 to 612.5 ps
+   tile clock pins          16, 344.5 to 397.0 ps (limit 380 ps)
+   tile's own insertion     141.2 to 199.0 ps
+   flat estimate            485.6 to 612.5 ps, spread 126.8 ps (limits 595 ps, 100 ps)
+
+Global-route estimates had read the same tree 21 to 50 ps later (top-g4).
+The balance put 0 to 3 delay buffers (29 in all) ahead of the tile pins,
+toward 413.5 ps; hold repair added 507 buffers for 371 endpoints, and setup
+repair resized 124 cells (estimated WNS +5.4 ps at ``res_data[63]``).
+Routing the touched nets in detail with the other wires kept failed: the
+router's track assignment took all 335,000 wires again, as in the routing
+stage, and its first pass held 2.1 million markers at 80 %. Run top-e1 was
+stopped there. Run top-e2 repeats the same repair and then takes every
+signal wire off and routes the whole top again on the new guides, as the
+routing stage did; it was in its first routing pass when this was written.
+
 Not run
 -------
 
-The top's ECO, fill and GDS, its sign-off run, flat timing across both
-levels, the stall report on the routed top and the scan shift simulation of
-its netlist.
+The end of run top-e2 (its routing, extraction and figures after the ECO),
+the top's fill and GDS, its sign-off run, flat timing across both levels on
+the routed top, the stall report on the routed top and the scan shift
+simulation of its netlist.

@@ -121,8 +121,8 @@ set eco_delay_unit 20.0
 
 # Hold margin (ps) of the ECO's repair, above the extracted figures
 set eco_hold_margin 8
-# Optimization passes of the ECO's detailed routing
-set eco_route_passes 10
+# Optimization passes of the ECO's detailed routing, as many as the routing stage's
+set eco_route_passes 32
 set eco_setup_margin 5
 
 proc eco_open {odb} {
@@ -240,12 +240,23 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   }
   puts $report [format "repair: %d cells added, %d nets routed again" $added [dict size $touched]]
   global_route -end_incremental
+  # Route every net again in detail on the new guides. With the untouched nets' wires kept, the
+  # router's track assignment took all 335,000 wires again, as in the routing stage, and its
+  # first pass had 2.1 million markers at 80 % (run top-e1, stopped there). With every wire
+  # taken off, the router starts as the routing stage did (run top-r3: 1 marker at its end).
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts $report "wires taken off for detailed routing: $rerouted nets"
   global_connect
   require_legal $build/reports/8_eco_legal.rpt
   require_supply_pins
-  # The routing stage's passes are bounded, and the ECO's routing would start the router's
-  # later passes again over the whole die: it stops after the passes that route and clean the
-  # new nets and the markers left from the routing stage.
   detailed_route -output_drc $build/reports/8_eco_drc.rpt -or_seed 42 -verbose 1 \
     -droute_end_iter $eco_route_passes
   set markers [detailed_route_num_drvs]

@@ -7,22 +7,23 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Placed top level, the placement of runs top-c2 to top-r2](runs/top_place_r2.png)
+![Placed top level, the placement of runs top-c2 to top-e2](runs/top_place_r2.png)
 
 The design is not signed off. The tile (`wce_tile`), rebuilt from the committed
 flow as run tile-r2, has passed every check of a whole sign-off run. The top
 (`wce_top`) is built on that tile's views with a clock trunk of the project's
-own and globally routed with resistance-aware layer assignment (run top-g3);
-its detailed routing (run top-r2) had not finished when this was written, so
-the top has no GDS and no sign-off run yet. `signoff/pending` lists each open
-item with its figure.
+own, globally routed with resistance-aware layer assignment (run top-g4) and
+routed in detail with one router marker left (run top-r3). Its ECO on the
+extracted top (run top-e2) was routing the whole top again when this was
+written, so the top has no GDS and no sign-off run yet. `signoff/pending`
+lists each open item with its figure.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
-| core clock, top | as above | WNS -8.4 ps, hold +7.4 ps after the clock tree (placement parasitics); WNS -27.8 ps, TNS -446.5 ps, hold -18.0 ps at global route; not routed yet | top-c2, top-g3 |
+| core clock, top | as above | WNS -8.4 ps, hold +7.4 ps after the clock tree (placement parasitics); WNS -28.6 ps, TNS -464.8 ps, hold -16.5 ps at global route; routed (1 router marker), extracted before the ECO WNS -75.5 ps, TNS -1,523.7 ps; ECO not finished | top-c5, top-g4, top-r3, top-e2 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -30,9 +31,9 @@ item with its figure.
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); at the top's global routes tile pins 346.6 to 398.8 ps and top registers 548.1 to 622.0 ps, flat 487.7 to 622.0 ps estimated, not met | tile-r2, top-g3 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat spread 134.3 ps estimated at the top's global routes, not met | tile-r2, top-g3 |
-| stall into every tile | positive slack at SS and FF | +21.9 ps worst at SS at the top's global routes (u_tile_33); not yet on the routed top | top-g3 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on the routed, extracted top before the ECO tile pins 344.5 to 397.0 ps and top registers 537.3 to 612.5 ps, flat 485.6 to 612.5 ps, not met | tile-r2, top-e2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat spread 126.8 ps on the routed, extracted top before the ECO balances the tiles, not met | tile-r2, top-e2 |
+| stall into every tile | positive slack at SS and FF | +33.9 ps worst at SS at the top's global routes (u_tile_30); not yet on the routed top | top-g4 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r2 |
 | power (workload, TT) | reported | tile 10.35 mW | tile-r2 |
 
@@ -95,18 +96,22 @@ writes its database and reports under `build/`.
   top-c2). After the tree, on placement parasitics: WNS -8.4 ps, hold +7.4 ps.
 - Global routing by congestion alone put the repair buffers' long nets on M2
   and lost up to 340 ps in them (top-g2, WNS -260.2 ps); resistance-aware
-  layer assignment gives WNS -27.8 ps and hold -18.0 ps (top-g3), but routes
-  the tile pins 40 to 60 ps faster than the tree stage estimated, so that the
-  flat clock spread is estimated at 134 ps. The ECO stage after detailed
-  routing delays each early tile on the extracted clock and then repairs
-  setup and hold on extracted parasitics; it has not run on the routed top yet.
-- The top's detailed routing (run top-r2, 8 threads, 28 to 34 GB) cleared
-  14,769 markers to about 250 in 22 passes and then held near 250; it had
-  not finished when this was written. `make signoff` from a clean checkout has
-  not been run through the top.
-- The clock insertion limit of 595 ps is missed: the tile's own insertion of
-  141 to 199 ps leaves the top under 400 ps to its registers, and the trunk
-  reaches the tile pins at 347 to 399 ps.
+  layer assignment gives WNS -28.6 ps and hold -16.5 ps (top-g4).
+- The trunk's first rule drew its wires at twice the layers' widths, which the
+  kit's width tables do not allow: detailed routing (top-r2) stopped at about
+  200 markers, 195 of 201 rect-only. At the layers' own widths with wide
+  spacing, the top routes in 2 h 16 min with 1 marker left (top-r3).
+- The trunk named its nets as their driving cells, and OpenSTA read the
+  extracted SPEF with 461 drivers partly annotated, the trunk's among them:
+  the ECO's first attempt read the tile pins 160 to 171 ps early. The ECO now
+  renames those 477 nets before it extracts. Routing its repairs with the
+  other wires kept gave 2.1 million markers in the first pass (top-e1); it
+  now routes the whole top again (top-e2, running when this was written).
+  `make signoff` from a clean checkout has not been run through the top.
+- The clock insertion limit of 595 ps is missed by 17.5 ps on the extracted
+  top (top registers up to 612.5 ps), and the tile pins come up to 397 ps
+  against 380: the tile's own insertion of 141 to 199 ps leaves the top under
+  400 ps to its registers.
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
