@@ -304,13 +304,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - top-e2
      - ``wce_top``
-     - ECO on top-r3 with the whole top routed again; running when recorded
-     - -75.5 extracted before repair
-     - -1,523.7 extracted before repair
-     - 371 endpoints missed before repair
+     - ECO on top-r3 with the whole top routed again (1 h 49 min, 36 GB)
+     - -24.6 extracted
+     - -62.7 extracted
+     - -9.4 extracted
      - not run
-     - not finished
-     - as top-e1
+     - 1 router marker (M3 spacing at an SRAM)
+     - 507 hold buffers, 29 delay buffers, 37 buffers removed; flat spread 82.1 ps
      - :doc:`top_route`
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of

@@ -353,13 +353,30 @@ Routing the touched nets in detail with the other wires kept failed: the
 router's track assignment took all 335,000 wires again, as in the routing
 stage, and its first pass held 2.1 million markers at 80 %. Run top-e1 was
 stopped there. Run top-e2 repeats the same repair and then takes every
-signal wire off and routes the whole top again on the new guides, as the
-routing stage did; it was in its first routing pass when this was written.
+signal wire off (38,938 nets) and routes the whole top again on the new
+guides. Its router markers after each pass: 14257, 2586, 1803, 260, 130, 66,
+39, 8, 2, then 1 from pass 9 on; the one left is an M3 spacing at the SRAM
+``u_act_buffer.u_set_a_2``. Its report (``8_eco.rpt``):
+
+.. code-block:: text
+
+   before: WNS -75.5 ps, TNS -1523.7 ps, hold WNS -32.5 ps (extracted, both corners)
+   before: flat estimate            485.6 to 612.5 ps, spread 126.8 ps
+   unloaded buffers removed: 37
+   tile clock balance: 29 delay buffers
+   repair: 536 cells added, 1092 nets routed again
+   router markers after the ECO: 1
+   after: WNS -24.6 ps, TNS -62.7 ps, hold WNS -9.4 ps (extracted, both corners)
+   after: flat estimate            531.0 to 613.2 ps, spread 82.1 ps (limits 595 ps, 100 ps)
+   tile clock pins          16, 389.9 to 410.5 ps (limit 380 ps)
+
+The spread now meets its limit; insertion (613.2 ps against 595), the tile
+pins (against 380 ps), setup and hold do not. The worst paths have not been
+read yet. Fill, GDS and the sign-off run were running when this was written.
 
 Not run
 -------
 
-The end of run top-e2 (its routing, extraction and figures after the ECO),
-the top's fill and GDS, its sign-off run, flat timing across both levels on
+The top's fill and GDS after run top-e2, its sign-off run, flat timing across both levels on
 the routed top, the stall report on the routed top and the scan shift
 simulation of its netlist.

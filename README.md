@@ -14,8 +14,9 @@ flow as run tile-r2, has passed every check of a whole sign-off run. The top
 (`wce_top`) is built on that tile's views with a clock trunk of the project's
 own, globally routed with resistance-aware layer assignment (run top-g4) and
 routed in detail with one router marker left (run top-r3). Its ECO on the
-extracted top (run top-e2) was routing the whole top again when this was
-written, so the top has no GDS and no sign-off run yet. `signoff/pending`
+extracted top (run top-e2) ends with WNS -24.6 ps, hold -9.4 ps and one
+router marker; the top's GDS and sign-off run were running when this was
+written. `signoff/pending`
 lists each open item with its figure.
 
 ## Targets and measured results
@@ -23,7 +24,7 @@ lists each open item with its figure.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
-| core clock, top | as above | WNS -8.4 ps, hold +7.4 ps after the clock tree (placement parasitics); WNS -28.6 ps, TNS -464.8 ps, hold -16.5 ps at global route; routed (1 router marker), extracted before the ECO WNS -75.5 ps, TNS -1,523.7 ps; ECO not finished | top-c5, top-g4, top-r3, top-e2 |
+| core clock, top | as above | WNS -28.6 ps, hold -16.5 ps at global route; routed and extracted before the ECO WNS -75.5 ps, hold -32.5 ps; after the ECO WNS -24.6 ps, TNS -62.7 ps, hold -9.4 ps, 1 router marker; not met | top-g4, top-e2 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -31,8 +32,8 @@ lists each open item with its figure.
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on the routed, extracted top before the ECO tile pins 344.5 to 397.0 ps and top registers 537.3 to 612.5 ps, flat 485.6 to 612.5 ps, not met | tile-r2, top-e2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat spread 126.8 ps on the routed, extracted top before the ECO balances the tiles, not met | tile-r2, top-e2 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); after the ECO, extracted: tile pins 389.9 to 410.5 ps, top registers 537.2 to 613.2 ps, flat 531.0 to 613.2 ps, not met | tile-r2, top-e2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat spread 82.1 ps after the ECO, extracted (own estimate, not yet sign-off's) | tile-r2, top-e2 |
 | stall into every tile | positive slack at SS and FF | +33.9 ps worst at SS at the top's global routes (u_tile_30); not yet on the routed top | top-g4 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r2 |
 | power (workload, TT) | reported | tile 10.35 mW | tile-r2 |
@@ -106,7 +107,8 @@ writes its database and reports under `build/`.
   the ECO's first attempt read the tile pins 160 to 171 ps early. The ECO now
   renames those 477 nets before it extracts. Routing its repairs with the
   other wires kept gave 2.1 million markers in the first pass (top-e1); it
-  now routes the whole top again (top-e2, running when this was written).
+  now routes the whole top again (top-e2: WNS -24.6 ps, hold -9.4 ps, 1
+  marker).
   `make signoff` from a clean checkout has not been run through the top.
 - The clock insertion limit of 595 ps is missed by 17.5 ps on the extracted
   top (top registers up to 612.5 ps), and the tile pins come up to 397 ps
