@@ -3,8 +3,12 @@
 source flow/common/stage.tcl
 source flow/top/settings.tcl
 source flow/top/clock.tcl
+source flow/top/names.tcl
 
 read_db $build/8_eco.odb
+# No net may share a cell's name in the netlists and the SPEF that this stage writes
+set renamed [rename_instance_named_nets]
+puts "nets renamed apart from cells: $renamed"
 
 # Fill the rows and join the fillers to the supplies. Each row takes the fillers of the
 # threshold voltage of its neighbours' implant.
