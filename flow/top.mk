@@ -76,7 +76,7 @@ $(TOP)/5_place.odb: $(TOP)/4_scan.odb $(BUILD)/stamps/top_place.sum
 STAMP_top_cts := flow/top/cts.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 STAMP_top_groute := flow/top/groute.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 STAMP_top_route := flow/top/route.tcl $(TOP_COMMON)
-STAMP_top_eco := flow/top/eco.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
+STAMP_top_eco := flow/top/eco.tcl flow/top/names.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 STAMP_top_final := flow/top/final.tcl flow/top/names.tcl flow/top/clock.tcl $(TOP_SDC) $(TOP_COMMON)
 
 .PHONY: top-cts top-groute top-route top-eco top-final top-gds

@@ -9,6 +9,11 @@
 source flow/common/stage.tcl
 source flow/top/settings.tcl
 source flow/top/clock.tcl
+# Net names apart from cell names. The trunk names its nets as their driving cells, and on run
+# top-r3's database OpenSTA read the extracted SPEF with 461 drivers partially annotated: the
+# tile pins came at 173 to 237 ps against 344 to 378 ps with distinct names. The name clash is
+# the likely reason; how OpenSTA maps the nodes was not traced.
+source flow/top/names.tcl
 
 # Balance the tiles against the top's registers on the extracted clock. The tree stage balances
 # on placement estimates, and the resistance-aware global router took the trunk's nets to
@@ -60,27 +65,6 @@ proc eco_balance_tiles {report} {
   return $added
 }
 
-# The clock trunk names each net as the cell that drives it. OpenSTA reads a SPEF node
-# "name:index" as a pin of the cell of that name, so the extracted networks of those nets lost
-# their inner nodes: 461 drivers were partially annotated, the trunk read no wire delay and the
-# tile pins came at 173 to 237 ps, where the same routes with distinct names read 344 to 378 ps
-# (probe on run top-r3's database). Each net that shares a cell's name takes the suffix _net.
-proc rename_instance_named_nets {} {
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    set new ${name}_net
-    if {[$block findNet $new] ne "NULL"} {
-      utl::error FLW 31 "cannot rename net $name: $new exists"
-    }
-    $net rename $new
-    incr renamed
-  }
-  return $renamed
-}
-
 # Buffers and inverters whose output drives nothing are left from the placement's repair.
 # They are removed, and the nets that fed them are routed again.
 proc remove_unloaded_buffers {} {
@@ -119,11 +103,14 @@ proc remove_unloaded_buffers {} {
 # Delay of one BUFx2 delay buffer at SS with its short nets (ps), as the tree stage measured it
 set eco_delay_unit 20.0
 
-# Hold margin (ps) of the ECO's repair, above the extracted figures
-set eco_hold_margin 8
+# Margins (ps) of the ECO's repair, above the extracted figures. The repair sees estimates on
+# the nets that it changes, and the whole top is routed again after it: on run top-e2 the
+# repair ended at setup +5.4 ps and hold +8.0 ps, and the routed top read -24.6 ps and
+# -9.4 ps. The margins cover those differences.
+set eco_hold_margin 20
 # Optimization passes of the ECO's detailed routing, as many as the routing stage's
 set eco_route_passes 32
-set eco_setup_margin 5
+set eco_setup_margin 30
 
 proc eco_open {odb} {
   global sdc
@@ -181,6 +168,8 @@ lassign [remove_unloaded_buffers] unloaded fed
 puts $report "unloaded buffers removed: $unloaded"
 set balanced [eco_balance_tiles $build/reports/8_eco_balance.rpt]
 puts $report "tile clock balance: $balanced delay buffers"
+# The delay buffers' nets take their cells' names, as the trunk's do
+puts $report "nets renamed apart from the delay buffers: [rename_instance_named_nets]"
 if {$balanced > 0 || $unloaded > 0} {
   lassign [eco_figures] worst total hold
 }
