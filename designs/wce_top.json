@@ -68,6 +68,7 @@
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=floor",
+      "+test=exact",
       "+test=drain",
       "+test=reset_core",
       "+test=reset_ring",

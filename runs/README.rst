@@ -313,6 +313,9 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 507 hold buffers, 29 delay buffers, 37 buffers removed; flat spread 82.1 ps
      - :doc:`top_route`
 
+The mutant checks of both levels, and the bench run that answered their
+survivors, are recorded in :doc:`mutants`.
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's row is from run
 tile-r2.

@@ -1027,6 +1027,20 @@ module wce_tb;
     end
   endtask
 
+  // exact requantization
+
+  // Run e5 at full rate and then with gaps. Its sums stay small and its gains keep every bit of
+  // Y, whereas the other cases fit the shift to large sums and show only the top bits of Y.
+  task automatic test_exact();
+    full_rate();
+    phase("exact e5", 20000);
+    run_job("e5", 0);
+
+    random_traffic(30, 6, 40, 6, 30, 4, 20, 200);
+    phase("exact e5 with gaps", 40000);
+    run_job("e5", 0);
+  endtask
+
   // drain
 
   task automatic test_drain();
@@ -1516,6 +1530,7 @@ module wce_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "floor": test_floor();
+      "exact": test_exact();
       "drain": test_drain();
       "backpressure": test_backpressure();
       "ring": test_ring();

@@ -19,6 +19,7 @@ CASES = [
     ("f1", 0, 1, 8, 2, 5101, False),
     ("k1", 1, 2, 1, 3, 7201, True),
     ("r1", 0, 2, 2, 1, 5202, False),
+    ("e5", 0, 2, 4, 2, 5301, True),
 ]
 
 # requantization choices that differ from the usual fit, by (case, window, channel)
@@ -35,6 +36,10 @@ SPECIAL = {
 # window of w7 whose pixels and weights sit at -128 and 127
 EXTREME = ("w7", 1)
 
+# Cases with sparse pixels and weights of -1, 0 and 1, by their share of nonzero values. Their Y
+# stays within about a thousand, so that a gain near 1 brings every low accumulator bit to the result.
+SPARSE = {"e5": (0.07, 0.07)}
+
 
 def random_window(rng, channels, extreme):
     if extreme:
@@ -47,15 +52,30 @@ def random_weights(rng, channels, steps, extreme):
     return [[[[values() for _ in range(6)] for _ in range(6)] for _ in range(steps)] for _ in range(channels)]
 
 
+def sparse_window(rng, channels, density):
+    return [[[rng.choice((-1, 1)) if rng.random() < density else 0 for _ in range(model.WINDOW)]
+             for _ in range(model.WINDOW)] for _ in range(channels)]
+
+
+def sparse_weights(rng, channels, steps, density):
+    return [[[[rng.choice((-1, 1)) if rng.random() < density else 0 for _ in range(6)] for _ in range(6)]
+             for _ in range(steps)] for _ in range(channels)]
+
+
 def matched_weights(transforms):
     # Give each weight the sign of tile (0, 0)'s U, so that its accumulators grow as fast as the formats allow.
     return [[[[127 if value > 0 else -128 for value in row] for row in u] for u in per_channel]
             for per_channel in transforms[0, 0]]
 
 
-def choose_requantization(rng, y, mode):
+def choose_requantization(rng, y, mode, order):
     if mode == "zero":
         return 1, 0
+
+    # Give the case's n-th channel scale 2^n + 1 (1 for n = 0) and shift n. The gain stays
+    # between 1 and 1.5, so that every bit of Y reaches an unsaturated result.
+    if mode == "exact":
+        return (1 << order) | 1, order
 
     scale = max(1, min((1 << model.SCALE_BITS) - 1, int(2 ** rng.uniform(0, model.SCALE_BITS))))
     magnitudes = sorted(abs(value * scale) for row in y for value in row)
@@ -93,23 +113,29 @@ def generate(arithmetic, out_dir, name, kernel7, channels, outputs, windows, see
     headers = set()
     base_weights = [random_weights(rng, channels, steps, False) for _ in range(outputs)]
 
+    sparse = SPARSE.get(name)
     for window_index in range(windows):
         extreme = (name, window_index) == EXTREME
-        window = random_window(rng, channels, extreme)
+        if sparse:
+            window = sparse_window(rng, channels, sparse[0])
+        else:
+            window = random_window(rng, channels, extreme)
         transforms = arithmetic.window_transforms(window, kernel7)
         act += model.activation_beats(window)
 
         for k in range(outputs):
             # pick the kernel, then fit scale and shift to its sums
-            if extreme and k == 0:
+            if sparse:
+                weights = sparse_weights(rng, channels, steps, sparse[1])
+            elif extreme and k == 0:
                 weights = matched_weights(transforms)
             elif extreme or fresh_kernels:
                 weights = random_weights(rng, channels, steps, extreme)
             else:
                 weights = base_weights[k]
             y = arithmetic.channel_sums(transforms, weights)
-            mode = SPECIAL.get((name, window_index, k), "fit")
-            scale, shift = choose_requantization(rng, y, mode)
+            mode = SPECIAL.get((name, window_index, k), "exact" if sparse else "fit")
+            scale, shift = choose_requantization(rng, y, mode, window_index * outputs + k)
             block = arithmetic.requantize_block(y, scale, shift)
 
             # keep every (window, channel) on its own scale and shift

@@ -1,0 +1,122 @@
+Mutant checks
+=============
+
+The ``mutants`` check of sign-off was run on both levels from the repository
+root, before and after the change below::
+
+   signoff run signoff/wce_tile.toml --only mutants -j 4 --out build/mutants
+   signoff run signoff/wce_top.toml --only mutants -j 4 --out build/mutants_top
+
+Both levels passed their bars, but the tile left two survivors in the
+multiplier and the top three:
+
+.. code-block:: text
+
+   survivor 14 (all): rtl/wce_tile_multiply.sv:189: u_multiply.finished_values[2] stuck at 1
+   survivor 19 (all): u_multiply.sum[3] inverted in 'memwr_v2', in the logic of
+     u_multiply.g_row[0].stored (Yosys's $memwr_v2, pin DATA, bit 3 of 32)
+   survivor 26 (all): rtl/wce_tile_output_transform.sv:186:
+     u_tile_12.u_output_transform.g_y[2].g_column[2].stored[1] stuck at 1
+   survivor 98 (control): rtl/wce_tile_multiply.sv:198: bit 0 of a constant inverted in
+     'if (reset) begin', in the logic of u_tile_23.u_multiply.transform_valid
+   survivor 108 (control): rtl/wce_readout.sv:305: bit 14 of the value after
+     'end else if (job_start) begin' stuck at 0, in the logic of u_readout.window_q
+
+Cause
+-----
+
+Mutant 14 adds 4 to lane 0 of a finished accumulator row wherever its bit 2
+is 0, which moves the first column of Y. Mutant 19 inverts bit 3 of row 0,
+lane 5 at every accumulator write, so the next step adds onto a base that is
+8 off and only Y[0][3] moves. Mutant 26 sets bit 1 of one Y register. All
+three change Y by a few units. The cases then in ``tests/cases`` have sums of
+up to 27 to 33 bits with the shift fitted to them, so a result resolves Y only
+to about 2^20, and a change of 8 is lost in the rounding. The one channel with
+a gain of 1 (``f1``, window 0, channel 0) saturates its whole block. No run
+brought the low bits of an accumulator or of Y to the result stream.
+
+Fix
+---
+
+Case ``e5`` (5x5, C = 2, K = 4, W = 2) uses sparse pixels and weights of -1,
+0 and 1, so that its largest Y takes 11 bits, and gives its n-th channel scale
+2^n + 1 and shift n. Each result then changes with every bit of Y, and 87 % of
+them are not saturated. The new bench run ``test=exact`` runs it at full rate
+and again with random gaps on every stream, in about 2,060 cycles. The
+existing cases are unchanged, and ``make model`` still reproduces all of them.
+
+The mutants were caught by the new run in its first result beats:
+
+.. code-block:: text
+
+   [496] ERROR case e5 window 0 channel 0 tile 0: result 76d91d078f24e03a1104000a80d4c6e6,
+     expected 76d91d038f24e0121104000a80d4c6d2                       (mutant 14)
+   [497] ERROR case e5 window 0 channel 0 tile 1: result 4be7411b091d1f0bf7db11f720041605,
+     expected 4be7411b091d1f0bf7db11f718041605                       (mutant 19)
+
+Results
+-------
+
+The draw did not change between the runs. At the top, mutant 26 is now caught
+by ``test=exact`` in the result of tile (1, 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, before
+     - Mutants, after
+     - Control mutants, before
+     - Control mutants, after
+   * - ``wce_tile``
+     - 28 of 30 (93.3 %)
+     - 30 of 30 (100 %)
+     - 20 of 20 (100 %)
+     - 20 of 20 (100 %)
+   * - ``wce_top``
+     - 29 of 30 (96.7 %)
+     - 30 of 30 (100 %)
+     - 18 of 20 (90 %)
+     - 18 of 20 (90 %)
+
+All twelve runs pass on the unmutated RTL at both levels, in about 13 s of
+simulation together. Coverage is 98.9 % of lines and 97.5 % of branches at the
+tile, and 99.6 % and 99.0 % at the top.
+
+Remaining survivors
+-------------------
+
+Mutant 108 stops ``window_q`` in the readout from counting past 16,383
+windows. It shows only in a job of more than 16,384 windows, which takes at
+least 48 cycles a window (786,000 cycles), so no run within the bench's time
+budget reaches it.
+
+Mutant 98 sets ``transform_valid`` in tile (2, 3) during its reset. It can
+change no output of the top, for these reasons:
+
+* Outside the reset the mutant has the same next state. It only makes
+  ``product_valid`` high for one cycle after the reset ends. That cycle writes
+  one accumulator row and, if the held ``transform_last`` is 1, passes one
+  finished row on. If that row has index 5, the tile requantizes its Y once
+  and inverts its own ``res_valid``.
+* The first step of every channel after a reset has ``ctl_first`` set and
+  writes every accumulator row from a base of 0, and the first finished row
+  of every channel overwrites every Y register. So no later result reads the
+  extra row or Y value.
+* The readout follows only tile (0, 0)'s ``res_valid``, so the inverted
+  toggle of tile (2, 3) goes nowhere.
+* The extra requantization ends about 30 cycles after the reset. The first
+  real result byte is written at least 80 cycles after it, because it needs
+  48 activation beats, a 24-cycle channel and the 18-cycle result latency.
+  Every tile writes all 16 result bytes in lock step before tile (0, 0)
+  signals, so the readout never reads a byte of the extra result.
+
+The tool's proof did not finish on the top, so the mutant is listed as a
+survivor. It is not equivalent at the tile's own ports, where a reset after a
+complete channel inverts ``res_valid``.
+
+Not run
+-------
+
+The ``gatesim`` check, which repeats every run on the netlists, was not run
+with the new run, and neither was a mutant draw with another seed.
