@@ -106,11 +106,29 @@ set eco_delay_unit 20.0
 # Margins (ps) of the ECO's repair, above the extracted figures. The repair sees estimates on
 # the nets that it changes, and the whole top is routed again after it: on run top-e2 the
 # repair ended at setup +5.4 ps and hold +8.0 ps, and the routed top read -24.6 ps and
-# -9.4 ps. The margins cover those differences.
-set eco_hold_margin 20
+# -9.4 ps. A hold buffer goes in only where the path keeps the hold repair's setup margin.
+set eco_hold_margin 12
+set eco_hold_setup_margin 20
 # Optimization passes of the ECO's detailed routing, as many as the routing stage's
 set eco_route_passes 32
 set eco_setup_margin 30
+
+# Legalize only the new and resized cells: lock the others around the placer
+proc eco_legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 proc eco_open {odb} {
   global sdc
@@ -178,27 +196,23 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   puts $report "no repair: setup and hold are met"
   global_route -end_incremental
 } else {
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
-      -skip_pin_swap -skip_buffer_removal
-  }
-  if {$worst < 0} {
+  # Repair setup, then hold where the setup margin allows, and legalize. Run top-e3 repaired
+  # hold first with setup violations allowed: chains of up to 8 hold buffers went onto the
+  # wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps of
+  # setup on those inputs. The second round sees the legalized places on global routes.
+  foreach round {1 2} {
+    if {$round == 2} {
+      global_route -start_incremental
+    }
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
       -skip_pin_swap -skip_buffer_removal
-  }
-  # Legalize only the new and resized cells: lock the others around the placer
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+      -skip_pin_swap -skip_buffer_removal
+    eco_legalize $before
+    global_route -end_incremental
+    lassign [eco_figures] worst total hold
+    puts $report [format "round %d, legalized, changed nets on global routes: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+      $round $worst $total $hold]
   }
   # Take the wires off every net of a new, moved or resized cell
   set touched [dict create]
