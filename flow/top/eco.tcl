@@ -196,23 +196,20 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   puts $report "no repair: setup and hold are met"
   global_route -end_incremental
 } else {
-  # Repair setup, then hold where the setup margin allows, and legalize. Run top-e3 repaired
-  # hold first with setup violations allowed: chains of up to 8 hold buffers went onto the
-  # wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps of
-  # setup on those inputs. The second round sees the legalized places on global routes.
+  # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
+  # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
+  # the wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps
+  # of setup on those inputs. The second round repairs on the legalized places.
   foreach round {1 2} {
-    if {$round == 2} {
-      global_route -start_incremental
-    }
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
       -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
       -skip_pin_swap -skip_buffer_removal
     eco_legalize $before
-    global_route -end_incremental
     lassign [eco_figures] worst total hold
-    puts $report [format "round %d, legalized, changed nets on global routes: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    puts $report [format "round %d, legalized, estimated: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
       $round $worst $total $hold]
+    flush $report
   }
   # Take the wires off every net of a new, moved or resized cell
   set touched [dict create]
