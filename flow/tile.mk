@@ -94,6 +94,7 @@ ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 stream_layout = @echo "== $(2) layout"; \
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
 	  --output $(1)/klayout.lyt --lef-files $(ASAP7_LEFS) $(3) --reference-dir $(1) && \
+	{ [ -z "$$DEF_JOINED_PATHS" ] || sed -i 's|<produce-routing>true</produce-routing>|&<joined-paths>true</joined-paths>|' $(1)/klayout.lyt; } && \
 	klayout -zz -rd design_name=$(2) -rd in_def=$(1)/final.def -rd in_files="$(ASAP7_GDS) $(4)" \
 	  -rd seal_file="" -rd layer_map="" -rd out_file=$(1)/final.new.gds -rd tech_file=$(1)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/reports/final_gds.log 2>&1 || \

@@ -106,5 +106,9 @@ $(TOP)/final.odb: $(TOP)/8_eco.odb $(BUILD)/stamps/top_final.sum
 # Layout, with the routed tile's and the cells' layouts. The SRAM models come with no layout,
 # so their cells stay empty.
 $(TOP)/final.gds: export GDS_ALLOW_EMPTY := fakeram.*
+# Read the routes as joined paths. The top's router leaves some M2 paths whose last segment is
+# a few nanometres long, and KLayout splits such paths wrongly unless it joins them: the GDS of
+# run top-e3 lost 4 wire ends, which sign-off's lvs found.
+$(TOP)/final.gds: export DEF_JOINED_PATHS := 1
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_layout,$(TOP),wce_top,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x256.lef $(TILE)/abstract/wce_tile.lef,$(abspath $(TILE)/final.gds))

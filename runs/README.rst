@@ -312,6 +312,36 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 1 router marker (M3 spacing at an SRAM)
      - 507 hold buffers, 29 delay buffers, 37 buffers removed; flat spread 82.1 ps
      - :doc:`top_route`
+   * - top-f2
+     - ``wce_top``
+     - final stage of top-e2 with its nets renamed apart from cells
+     - -24.6 extracted
+     - -62.7 extracted
+     - -9.4 extracted
+     - not run
+     - sign-off stopped by the memory limit after its netlist checks
+     - ``structure``, ``equiv``, ``gatesim`` and ``crossings`` passed
+     - :doc:`top_route`
+   * - top-e3
+     - ``wce_top``
+     - ECO on top-r3 at 30 ps setup and 20 ps hold margins (1 h 55 min, 36 GB)
+     - -57.3 extracted
+     - -204.1 extracted
+     - -5.4 extracted
+     - not run
+     - 0 router markers
+     - 3807 hold buffers, 29 delay buffers; flat spread 79.2 ps
+     - :doc:`top_route`
+   * - top-e4
+     - ``wce_top``
+     - ECO on top-r3, setup before hold, two repair rounds
+     - not read
+     - not read
+     - not read
+     - not run
+     - not routed
+     - crashed (signal 11) in a second ``global_route -end_incremental``
+     - :doc:`top_route`
 
 The mutant checks of both levels, and the bench run that answered their
 survivors, are recorded in :doc:`mutants`.

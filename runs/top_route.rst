@@ -370,13 +370,108 @@ guides. Its router markers after each pass: 14257, 2586, 1803, 260, 130, 66,
    after: flat estimate            531.0 to 613.2 ps, spread 82.1 ps (limits 595 ps, 100 ps)
    tile clock pins          16, 389.9 to 410.5 ps (limit 380 ps)
 
-The spread now meets its limit; insertion (613.2 ps against 595), the tile
-pins (against 380 ps), setup and hold do not. The worst paths have not been
-read yet. Fill, GDS and the sign-off run were running when this was written.
+The spread now meets its limit. Insertion (613.2 ps against 595), the tile
+pins (against 380 ps), setup and hold do not.
+
+Names at the final stage and margins (runs top-e3, top-f2)
+-----------------------------------------------------------
+
+The sign-off run on top-e2's layout stopped in its netlist checks: Yosys
+found a wire and a cell both named ``clk_delay_433``. The ECO's balance had
+made 29 delay buffers after the nets were renamed, and their nets took their
+cells' names again. The renaming is now a file of its own
+(``flow/top/names.tcl``), which the ECO calls again after the balance and the
+final stage calls before it writes the netlists and the SPEF. Run top-f2 took
+top-e2's ECO database through the new final stage (29 nets renamed) and
+sign-off then passed ``structure``, ``equiv``, ``gatesim`` and ``crossings``
+on it. That sign-off run was stopped by the memory limit while top-e3 routed
+beside it, so its other checks did not run.
+
+The worst path of top-e2 went from ``u_readout.g_row[3].selected_q`` through
+its 128-way select to ``u_readout.foot_data_q[107]``, with a capture clock
+54 ps earlier than the launch. The repair had ended at +5.4 ps on estimates,
+so the reroute of the whole top cost about 30 ps there, and hold moved from
++8.0 to -9.4 ps. Run top-e3 raised the margins to 30 ps for setup and 20 ps
+for hold:
+
+.. code-block:: text
+
+   nets renamed apart from the delay buffers: 29
+   repair: 3836 cells added, 7487 nets routed again
+   wires taken off for detailed routing: 35843 nets
+   router markers after the ECO: 0
+   after: WNS -57.3 ps, TNS -204.1 ps, hold WNS -5.4 ps (extracted, both corners)
+   after: flat estimate            532.0 to 611.2 ps, spread 79.2 ps (limits 595 ps, 100 ps)
+
+The router's markers went 9833, 2461, 1685, 123, 21, 15, 10 and then to none.
+Hold repair at 20 ps found 3444 endpoints (371 at 8 ps) and inserted 3807
+buffers with setup violations allowed, and setup repair then ended at
++6.8 ps on estimates with one endpoint under its margin (``res_data[35]``).
+Every setup miss of the routed top is a ``wgt_data`` input into
+``u_kernel_store`` (20 endpoints, worst ``wgt_data[30]`` into
+``staged_row[158]``). That path holds seven hold buffers in series, two of
+which drive 17.8 fF and 9.7 fF at 100 ps each, because the legalizer moved
+new cells up to 18.5 um. The one hold miss left is ``act_data[112]`` into
+``u_act_buffer.u_writer.g_edge[3].tail[16]``.
+
+The input and output budgets count from the mean clock arrival, and the
+registers' clocks reach 537 to 611 ps, so with the 5 % derates each way the
+launch and capture clocks of a port path differ by up to about 100 ps. That
+window is narrow for the ``wgt_data`` inputs, which have 473 ps of the
+period inside the top.
+
+Run top-e4 repaired setup first and then hold at 12 ps, where a hold buffer
+goes in only if 20 ps of setup stays: 293 cells resized for setup (+6.8 ps
+estimated, ``res_data[35]`` again the one under its margin), and 1127 hold
+buffers at 902 endpoints, against 3807 at 3444 on top-e3. Its second repair
+round ended the incremental routing session a second time, and OpenROAD
+crashed there (signal 11 in ``GlobalRouter::endIncremental``), after 2 min.
+Both rounds now stay in one session, and run top-e5 repeats top-e4 so.
+
+First sign-off run of the top (run top-s1)
+------------------------------------------
+
+Run top-s1 is ``signoff run signoff/wce_top.toml -j 8 --record`` on the layout
+of top-e3, after the tile's own whole run had passed again with the bench as
+it now stands (run tile-s1). It took SIGNOFF_TIME_PLACEHOLDER and up to 38 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup -57.4 ps at SS in ``func``, ``wgt_data[30]`` into
+       ``u_kernel_store.staged_row[158]``, 22 of 14,441 endpoints, 205.9 ps in
+       all; hold -6.9 ps at SS in ``func`` and ``shift``, ``act_data[112]`` into
+       ``u_act_buffer.u_writer.g_edge[3].tail[16]``, 4 of 14,403 endpoints
+   * - ``lvs``
+     - 4 wires of the database missing from the GDS, on M2 at (170.436,
+       78.255), (262.194, 116.595), (272.454, 120.843) and (266.196, 326.817) um
+   * - ``drc``
+     - the same 4 wires, and judged markers in 5 rules in 687 of the 3432
+       windows: V1.M2.EN.2 25,360, M3.S.6 1,576, M2.S.6 240, V1.S.3 9, M2.S.2 1
+   * - every other check
+     - passed, or not applicable (RESULT_PLACEHOLDER)
+
+The sign-off slack agrees with the ECO's own extracted figures to 0.1 ps in
+setup. The 4 missing wires lie where the GDS log has KLayout's warning that it
+joined a path because of short-edged begin or end segments. Each such path
+ends on M2 in a segment 3 nm long, for example
+``( 170037 78255 ) VIA23 ( 170430 * ) ( 170433 * 0 )``. The top's DEF is now
+read with KLayout's joined-paths option, and the tile's layout, which has no
+such path, is streamed as before.
+
+The DRC markers of the 5 rules spread over the top's standard-cell area, with
+the most V1.M2.EN.2 markers between 160 and 180 um in x and 80 and 100 um in
+y. One of them, at (311.30, 24.42) um, is a V1 of 18 by 18 nm under an M2 pad
+of 28 by 18 nm, so its M2 enclosure is 5 nm on two sides and none on the
+other two. Why the tile's layout, routed by the same router, has none of these
+markers was not traced.
 
 Not run
 -------
 
-The top's fill and GDS after run top-e2, its sign-off run, flat timing across both levels on
-the routed top, the stall report on the routed top and the scan shift
-simulation of its netlist.
+Run top-e5 and a sign-off run on it. The project's flat timing and the scan
+shift simulation of the routed top, whose runs beside the sign-off run were
+stopped by the memory limit. A sign-off run on a GDS read with joined paths.

@@ -9,15 +9,15 @@ top level (`wce_top`) with ten SRAM macros.
 
 ![Placed top level, the placement of runs top-c2 to top-e2](runs/top_place_r2.png)
 
-The design is not signed off. The tile (`wce_tile`), rebuilt from the committed
-flow as run tile-r2, has passed every check of a whole sign-off run. The top
+The design is not signed off. The tile (`wce_tile`) passes every check of a
+whole sign-off run (run tile-s1, with the bench as it now stands). The top
 (`wce_top`) is built on that tile's views with a clock trunk of the project's
-own, globally routed with resistance-aware layer assignment (run top-g4) and
-routed in detail with one router marker left (run top-r3). Its ECO on the
-extracted top (run top-e2) ends with WNS -24.6 ps, hold -9.4 ps and one
-router marker; the top's GDS and sign-off run were running when this was
-written. `signoff/pending`
-lists each open item with its figure.
+own, routed in detail and repaired by an ECO on the extracted top (run
+top-e3, no router marker). Its first whole sign-off run (run top-s1, on
+top-e3) leaves three checks open: `slack` (setup -57.4 ps at 22 `wgt_data`
+endpoints, hold -6.9 ps at 4 `act_data` endpoints), `lvs` (4 wire ends that
+the GDS writer dropped) and `drc` (5 rules with markers that stock blocks do
+not have). `signoff/pending` lists each open item with its figure.
 
 ## Targets and measured results
 
@@ -83,10 +83,11 @@ writes its database and reports under `build/`.
 
 ## Status
 
-- The tile is routed with no router marker and passed every check of a whole
-  sign-off run on run tile-r2 (setup +34.0 ps, hold +7.9 ps, IR drop 0.23 %
-  against its 1.0 %, no judged DRC marker). Its row of `runs/signoff.csv` comes from
-  that run. On a new machine whose build folder started empty, the tile was
+- The tile is routed with no router marker (run tile-r2) and passed every
+  check of a whole sign-off run on it (setup +34.0 ps, hold +7.9 ps, IR drop
+  0.23 % against its 1.0 %, no judged DRC marker), again with the bench as it
+  now stands (run tile-s1). Its row of `runs/signoff.csv` comes from run
+  tile-s1. On a new machine whose build folder started empty, the tile was
   built again from the committed flow to the same figures, and the top's
   synthesis came out byte-identical whether the tile's views were those of
   its placement or of its routed layout.
@@ -109,14 +110,35 @@ writes its database and reports under `build/`.
   other wires kept gave 2.1 million markers in the first pass (top-e1); it
   now routes the whole top again (top-e2: WNS -24.6 ps, hold -9.4 ps, 1
   marker).
-  `make signoff` from a clean checkout has not been run through the top.
-- The clock insertion limit of 595 ps is missed by 17.5 ps on the extracted
-  top (top registers up to 612.5 ps), and the tile pins come up to 397 ps
-  against 380: the tile's own insertion of 141 to 199 ps leaves the top under
-  400 ps to its registers.
+- Repairing to wider margins (top-e3: 30 ps setup, 20 ps hold with setup
+  violations allowed) left no router marker, but hold chains of up to seven
+  buffers on the `wgt_data` inputs, moved by the legalizer, cost 57 ps of
+  setup after routing. The ECO now repairs setup first, lets a hold buffer in
+  only where 20 ps of setup stays, and repeats the repair on the legalized
+  places (run top-e5, which was running when this was written).
+- The GDS of top-e3 lost 4 wire ends on M2, at paths whose last segment is
+  3 nm long, where KLayout warned that it joined short-edged segments. The
+  top's DEF is now read with joined paths, which keeps such paths whole; no
+  sign-off run has checked a GDS written so yet. The 5 DRC rules that the top
+  breaks and stock blocks do not (25,360 markers of V1 enclosure by M2 among
+  them, in 687 of 3432 windows) have not been traced to their cause yet.
+- The input and output budgets count from the mean clock arrival, and the 5 %
+  derates on about 550 ps of insertion separate the launch and capture clocks
+  of a port path by up to about 100 ps, which leaves a narrow window for the
+  `wgt_data` inputs.
+- The clock insertion limit of 595 ps is missed by 16.2 ps on the extracted
+  top (top-e3, top registers up to 611.2 ps), and the tile pins come up to
+  411.2 ps against 380: the tile's own insertion of 141 to 199 ps leaves the
+  top under 400 ps to its registers. Sign-off's `clocks` check passes.
+- `make signoff` from a clean checkout has not been run through the top.
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
 - The bench sees the design only at its ports, so stalls in each cycle of a
-  step are reached by construction and not observed. Two mutants survive in
-  the tile's multiplier on the tile's run.
+  step are reached by construction and not observed.
+- The bench run `test=exact` brings every bit of Y to the results, and the
+  mutant checks now catch 30 of 30 mutants at each level. Two control mutants
+  of the top survive: a window count that only a job of more than 16,384
+  windows reaches, and a reset value in one tile that, by the reasoning in
+  `runs/mutants.rst`, no output of the top can show. The tool's proof of the
+  second did not finish.
