@@ -193,8 +193,11 @@ if {$balanced > 0 || $unloaded > 0} {
 }
 
 if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
+  # The extraction above dropped the routing stage's patches, so the routed database goes on as
+  # it is, and the final stage renames its nets
   puts $report "no repair: setup and hold are met"
   global_route -end_incremental
+  file copy -force $build/8_route.odb $build/8_eco.odb
 } else {
   # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
   # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
@@ -261,6 +264,9 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
     -droute_end_iter $eco_route_passes
   set markers [detailed_route_num_drvs]
   puts $report "router markers after the ECO: $markers"
+  # Write the database before extraction, which drops the router's patches. The top-e3 layout
+  # was written after it with no patch, and sign-off found 30,191 M2 minimum-area markers.
+  write_db $build/8_eco.odb
   eco_extract 8_eco_after
   lassign [eco_figures] worst total hold
   puts $report [format "after: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
@@ -270,4 +276,3 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
 }
 close $report
 puts [exec cat $build/reports/8_eco.rpt]
-write_db $build/8_eco.odb
