@@ -108,6 +108,8 @@ set eco_delay_unit 20.0
 # repair ended at setup +5.4 ps and hold +8.0 ps, and the routed top read -24.6 ps and
 # -9.4 ps. A hold buffer goes in only where the path keeps the hold repair's setup margin.
 set eco_hold_margin 12
+# Slew and capacitance margin (%) of the ECO's repair
+set eco_design_margin 10
 set eco_hold_setup_margin 20
 # Optimization passes of the ECO's detailed routing, as many as the routing stage's
 set eco_route_passes 32
@@ -199,6 +201,10 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   global_route -end_incremental
   file copy -force $build/8_route.odb $build/8_eco.odb
 } else {
+  # Repair slew and capacitance first. Sign-off on top-e3 found 1020 pins over the 320 ps slew
+  # limit at SS (worst 524 ps) and 7 over their capacitance limits, since the ECO had repaired
+  # timing alone.
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
   # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
   # the wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps
