@@ -342,11 +342,31 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not routed
      - crashed (signal 11) in a second ``global_route -end_incremental``
      - :doc:`top_route`
+   * - tile-s1
+     - ``wce_tile``
+     - sign-off run on tile-r2's layout with the ``test=exact`` bench run
+     - +34.0
+     - 0.0
+     - +7.9
+     - 0
+     - 0 judged
+     - SIGNOFF PASS
+     - :doc:`mutants`
+   * - top-s1
+     - ``wce_top``
+     - sign-off run on top-e3's layout (2 h 39 min, up to 38 GB)
+     - -57.4
+     - -205.9
+     - -6.9
+     - 0
+     - 27,186 judged in 5 rules, and 4 wires missing from the GDS
+     - open: slack, electrical, routing, drc, lvs; IR drop 1.12 %, 259.7 mW
+     - :doc:`top_route`
 
 The mutant checks of both levels, and the bench run that answered their
 survivors, are recorded in :doc:`mutants`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's row is from run
-tile-r2.
+tile-s1 (the same figures as tile-r2), and the top's from run top-s1.
 

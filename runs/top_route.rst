@@ -431,9 +431,17 @@ Both rounds now stay in one session, and run top-e5 repeats top-e4 so.
 First sign-off run of the top (run top-s1)
 ------------------------------------------
 
+.. image:: top_final.png
+   :alt: Metal layers of the top's GDS after run top-e3
+
+The picture shows the metal layers of top-e3's GDS, the tiles in their four
+rows and the SRAMs along the bottom edge, written by
+``python3 flow/common/layout_image.py build/wce_top/final.gds runs/top_final.png 900``.
+
 Run top-s1 is ``signoff run signoff/wce_top.toml -j 8 --record`` on the layout
 of top-e3, after the tile's own whole run had passed again with the bench as
-it now stands (run tile-s1). It took SIGNOFF_TIME_PLACEHOLDER and up to 38 GB.
+it now stands (run tile-s1). It took 2 h 39 min and up to 38 GB of memory, so no other large run can go
+beside it.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +459,19 @@ it now stands (run tile-s1). It took SIGNOFF_TIME_PLACEHOLDER and up to 38 GB.
    * - ``drc``
      - the same 4 wires, and judged markers in 5 rules in 687 of the 3432
        windows: V1.M2.EN.2 25,360, M3.S.6 1,576, M2.S.6 240, V1.S.3 9, M2.S.2 1
+   * - ``routing``
+     - minimum area on M2 to M6 (30,191 on M2), corner spacing on M2 to M7
+       (2,013 on M3), and 9 end-of-line and spacing markers on one net between
+       tiles; the tool notes that no wire has a patch
+   * - ``electrical``
+     - 1020 pins over the 320 ps slew limit at SS (worst 524 ps), 7 over their
+       capacitance limits (worst 95.0 fF against 92.2)
+   * - ``ir``, ``power``
+     - passed: 1.12 % (7.8 mV) against 2.0 %; 259.7 mW, each tile at its own
+       10.35 mW
    * - every other check
-     - passed, or not applicable (RESULT_PLACEHOLDER)
+     - passed (``clocks``, ``parasitics``, ``levels`` and ``goals`` among them),
+       or not applicable
 
 The sign-off slack agrees with the ECO's own extracted figures to 0.1 ps in
 setup. The 4 missing wires lie where the GDS log has KLayout's warning that it
@@ -466,8 +485,13 @@ The DRC markers of the 5 rules spread over the top's standard-cell area, with
 the most V1.M2.EN.2 markers between 160 and 180 um in x and 80 and 100 um in
 y. One of them, at (311.30, 24.42) um, is a V1 of 18 by 18 nm under an M2 pad
 of 28 by 18 nm, so its M2 enclosure is 5 nm on two sides and none on the
-other two. Why the tile's layout, routed by the same router, has none of these
-markers was not traced.
+other two. The routing check notes that no wire of the layout has a patch:
+the ECO extracted its parasitics before it wrote the database, and the
+extraction drops the router's patches, which cover minimum area and via
+enclosure. The tile's flow writes its database before extraction and has none
+of these markers. The ECO now writes first, and it now also repairs slew and
+capacitance before timing, because it had repaired timing alone. Run top-e5
+has these changes and was running when this was written.
 
 Not run
 -------

@@ -7,24 +7,25 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Placed top level, the placement of runs top-c2 to top-e2](runs/top_place_r2.png)
+![Routed top level, the metal layers of run top-e3's GDS](runs/top_final.png)
 
 The design is not signed off. The tile (`wce_tile`) passes every check of a
 whole sign-off run (run tile-s1, with the bench as it now stands). The top
 (`wce_top`) is built on that tile's views with a clock trunk of the project's
 own, routed in detail and repaired by an ECO on the extracted top (run
 top-e3, no router marker). Its first whole sign-off run (run top-s1, on
-top-e3) leaves three checks open: `slack` (setup -57.4 ps at 22 `wgt_data`
-endpoints, hold -6.9 ps at 4 `act_data` endpoints), `lvs` (4 wire ends that
-the GDS writer dropped) and `drc` (5 rules with markers that stock blocks do
-not have). `signoff/pending` lists each open item with its figure.
+top-e3) leaves five checks open: `slack` (setup -57.4 ps at 22 `wgt_data`
+endpoints, hold -6.9 ps at 4 `act_data` endpoints), `electrical` (1020 pins
+over the slew limit), `routing` and `drc` (minimum area and enclosure, where
+the ECO had dropped the router's patches) and `lvs` (4 wire ends that the
+GDS writer dropped). Every other check passes. `signoff/pending` lists each open item with its figure.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
-| core clock, top | as above | WNS -28.6 ps, hold -16.5 ps at global route; routed and extracted before the ECO WNS -75.5 ps, hold -32.5 ps; after the ECO WNS -24.6 ps, TNS -62.7 ps, hold -9.4 ps, 1 router marker; not met | top-g4, top-e2 |
+| core clock, top | as above | sign-off on top-e3: setup -57.4 ps (22 endpoints, 205.9 ps in all), hold -6.9 ps (4 endpoints); the ECO of top-e2 had read -24.6 ps and -9.4 ps; not met | top-s1, top-e2 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -32,11 +33,11 @@ not have). `signoff/pending` lists each open item with its figure.
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); after the ECO, extracted: tile pins 389.9 to 410.5 ps, top registers 537.2 to 613.2 ps, flat 531.0 to 613.2 ps, not met | tile-r2, top-e2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat spread 82.1 ps after the ECO, extracted (own estimate, not yet sign-off's) | tile-r2, top-e2 |
-| stall into every tile | positive slack at SS and FF | +33.9 ps worst at SS at the top's global routes (u_tile_30); not yet on the routed top | top-g4 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 % | tile-r2 |
-| power (workload, TT) | reported | tile 10.35 mW | tile-r2 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on top-e3, extracted: tile pins 390.9 to 411.2 ps, top registers 537.4 to 611.2 ps, flat 532.0 to 611.2 ps, not met; sign-off's clock arrival figure 541.1 ps at SS | tile-r2, top-e3, top-s1 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat spread 79.2 ps on top-e3, extracted (own estimate); sign-off's `clocks` check passes at the top | tile-r2, top-e3, top-s1 |
+| stall into every tile | positive slack at SS and FF | top-level paths into the stall pins +147.2 ps worst at SS (u_tile_30) on top-e3, without the paths inside the tiles; the flat script has not run on the routed top | top-e3 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s1 |
+| power (workload, TT) | reported | tile 10.35 mW; top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, top-s1 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -119,9 +120,12 @@ writes its database and reports under `build/`.
 - The GDS of top-e3 lost 4 wire ends on M2, at paths whose last segment is
   3 nm long, where KLayout warned that it joined short-edged segments. The
   top's DEF is now read with joined paths, which keeps such paths whole; no
-  sign-off run has checked a GDS written so yet. The 5 DRC rules that the top
-  breaks and stock blocks do not (25,360 markers of V1 enclosure by M2 among
-  them, in 687 of 3432 windows) have not been traced to their cause yet.
+  sign-off run has checked a GDS written so yet. The ECO wrote its database after it
+  extracted, which drops the router's patches. Sign-off then found 30,191 M2
+  minimum-area markers and DRC markers in 5 rules that stock blocks do not
+  break (25,360 of V1 enclosure by M2 among them). The ECO now writes first.
+- The ECO repaired timing alone, and sign-off found 1020 pins over the 320 ps
+  slew limit at SS. It now repairs slew and capacitance first.
 - The input and output budgets count from the mean clock arrival, and the 5 %
   derates on about 550 ps of insertion separate the launch and capture clocks
   of a port path by up to about 100 ps, which leaves a narrow window for the
