@@ -70,6 +70,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 The scan shift simulation runs as `bash scripts/scan_shift.sh` once both final
 netlists exist.
+A whole sign-off run of the top takes about 2 h 40 min and up to 38 GB of
+memory (run top-s1), so run nothing large beside it.
 
 `make` redoes a stage only when the content of its inputs changes. Every stage
 writes its database and reports under `build/`.
@@ -120,8 +122,9 @@ writes its database and reports under `build/`.
 - The GDS of top-e3 lost 4 wire ends on M2, at paths whose last segment is
   3 nm long, where KLayout warned that it joined short-edged segments. The
   top's DEF is now read with joined paths, which keeps such paths whole; no
-  sign-off run has checked a GDS written so yet. The ECO wrote its database after it
-  extracted, which drops the router's patches. Sign-off then found 30,191 M2
+  sign-off run has checked a GDS written so yet.
+- The ECO wrote its database after it extracted, which drops the router's
+  patches. Sign-off then found 30,191 M2
   minimum-area markers and DRC markers in 5 rules that stock blocks do not
   break (25,360 of V1 enclosure by M2 among them). The ECO now writes first.
 - The ECO repaired timing alone, and sign-off found 1020 pins over the 320 ps
@@ -134,7 +137,11 @@ writes its database and reports under `build/`.
   top (top-e3, top registers up to 611.2 ps), and the tile pins come up to
   411.2 ps against 380: the tile's own insertion of 141 to 199 ps leaves the
   top under 400 ps to its registers. Sign-off's `clocks` check passes.
-- `make signoff` from a clean checkout has not been run through the top.
+- `make signoff` from a clean checkout has not been run through the top. The
+  project's flat timing and the scan shift simulation have not run on the
+  routed top: beside the sign-off run, which needs up to 38 GB, the first
+  started the changed ECO stage through `make` and the second ran out of
+  memory.
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
