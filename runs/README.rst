@@ -342,6 +342,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not routed
      - crashed (signal 11) in a second ``global_route -end_incremental``
      - :doc:`top_route`
+   * - top-e5
+     - ``wce_top``
+     - ECO on top-r3: slew and capacitance, then setup, then hold within a setup margin, two rounds
+     - -124.8 extracted
+     - -1,836.1 extracted
+     - -14.5 extracted
+     - not run
+     - 0 router markers
+     - 581 slew buffers, 1131 hold buffers; flat spread 80.3 ps
+     - :doc:`top_route`
    * - tile-s1
      - ``wce_tile``
      - sign-off run on tile-r2's layout with the ``test=exact`` bench run

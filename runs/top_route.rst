@@ -428,6 +428,26 @@ round ended the incremental routing session a second time, and OpenROAD
 crashed there (signal 11 in ``GlobalRouter::endIncremental``), after 2 min.
 Both rounds now stay in one session, and run top-e5 repeats top-e4 so.
 
+Run top-e5 has every change above. Its repair found 894 slew and 15
+capacitance violations and inserted 581 buffers, and hold repair inserted 1131
+buffers at 906 endpoints. The estimates after its second round gave WNS
++30.0 ps and hold +12.0 ps, but the routed and extracted top reads worse than
+top-e3:
+
+.. code-block:: text
+
+   router markers after the ECO: 0
+   after: WNS -124.8 ps, TNS -1836.1 ps, hold WNS -14.5 ps (extracted, both corners)
+   after: flat estimate            531.6 to 611.9 ps, spread 80.3 ps (limits 595 ps, 100 ps)
+
+The worst paths end at the ``res_data`` registers of ``u_readout`` and at the
+``res_data`` outputs. The worst, from ``read_slot_q[2]`` to ``res_data[26]``,
+ends in two wire buffers of the slew repair, the last a BUFx2 that drives
+37.3 fF with a 249 ps slew and 109 ps of wire after it. The first round's
+estimate did not change after legalization (+6.8 ps both before and after),
+so the repair probably did not see the moved cells' wires. This has not been
+traced further. The sign-off run on top-e5 has not run.
+
 First sign-off run of the top (run top-s1)
 ------------------------------------------
 
@@ -491,11 +511,11 @@ extraction drops the router's patches, which cover minimum area and via
 enclosure. The tile's flow writes its database before extraction and has none
 of these markers. The ECO now writes first, and it now also repairs slew and
 capacitance before timing, because it had repaired timing alone. Run top-e5
-has these changes and was running when this was written.
+has these changes, and its figures are in the section above.
 
 Not run
 -------
 
-Run top-e5 and a sign-off run on it. The project's flat timing and the scan
+A sign-off run on top-e5. The project's flat timing and the scan
 shift simulation of the routed top, whose runs beside the sign-off run were
 stopped by the memory limit. A sign-off run on a GDS read with joined paths.

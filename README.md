@@ -118,7 +118,10 @@ writes its database and reports under `build/`.
   buffers on the `wgt_data` inputs, moved by the legalizer, cost 57 ps of
   setup after routing. The ECO now repairs setup first, lets a hold buffer in
   only where 20 ps of setup stays, and repeats the repair on the legalized
-  places (run top-e5, which was running when this was written).
+  places, after a slew and capacitance repair. Run top-e5 did so and reads
+  worse after routing (WNS -124.8 ps, hold -14.5 ps, 0 router markers), at
+  the readout's `res_data` registers behind the slew repair's wire buffers;
+  it has no sign-off run yet.
 - The GDS of top-e3 lost 4 wire ends on M2, at paths whose last segment is
   3 nm long, where KLayout warned that it joined short-edged segments. The
   top's DEF is now read with joined paths, which keeps such paths whole; no
