@@ -126,10 +126,17 @@ proc eco_legalize {before} {
       lappend locked $inst
     }
   }
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set places [$inst getName] [$inst getLocation]
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  return [eco_estimate_moved $places]
 }
 
 proc eco_open {odb} {
@@ -147,15 +154,52 @@ proc eco_open {odb} {
   set_dont_use $::dont_use_cells
 }
 
-proc eco_extract {name} {
+# Extract, and time on the extracted parasitics. With estimate set, the placement estimate of
+# every net is made first and the extracted parasitics are read over it. That leaves the
+# estimator's source at placement, so that the repair estimates each net that it changes from
+# its Steiner tree. Without it the source was none: OpenROAD warned EST-0027 and timed every
+# new or changed net with no wire at all. On run top-e5 the slew repair's buffers then drove
+# up to 37.3 fF that they had not seen, and the routed top read WNS -124.8 ps where the repair
+# had ended at +30.0 ps.
+proc eco_extract {name {estimate 0}} {
   global build sdc
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $build/$name.spef
-  read_spef -corner slow $build/$name.spef
-  read_spef -corner fast $build/$name.spef
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  read_spef -corner slow $build/$name.spef
+  read_spef -corner fast $build/$name.spef
+}
+
+# Estimate again the nets of the cells that the legalizer moved. The estimator marks them
+# changed, but only the next repair estimates them, and the figures after legalization would
+# otherwise read the nets at the cells' old places.
+proc eco_estimate_moved {places} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  if {[info exists nets]} {
+    foreach name [dict keys $nets] {
+      set net [sta::find_net $name]
+      if {$net eq "NULL" || $net eq ""} {
+        utl::error FLW 71 "ECO: net $name not found in the timer"
+      }
+      est::estimate_parasitic_net $net
+      incr count
+    }
+  }
+  return $count
 }
 
 proc eco_figures {} {
@@ -167,7 +211,7 @@ eco_open $build/8_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
-eco_extract 8_eco_before
+eco_extract 8_eco_before 1
 lassign [eco_figures] worst total hold
 set report [open $build/reports/8_eco.rpt w]
 puts $report "nets renamed apart from their drivers: $::renamed"
@@ -204,6 +248,14 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   # Repair slew and capacitance first. Sign-off on top-e3 found 1020 pins over the 320 ps slew
   # limit at SS (worst 524 ps) and 7 over their capacitance limits, since the ECO had repaired
   # timing alone.
+  # repair_timing takes its parasitics from the detailed router on a routed design, which
+  # would open a second incremental routing session inside this one. The removed and added
+  # buffers leave nets without wires, so the design does not count as routed; the stage
+  # stops if it does.
+  if {[$block designIsRouted 0]} {
+    utl::error FLW 70 "ECO: the design counts as routed before repair; the repair would leave the placement estimates"
+  }
+  puts $report "parasitics of changed nets: estimated ([est::have_estimated_parasitics])"
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
   # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
@@ -214,10 +266,10 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
       -skip_pin_swap -skip_buffer_removal
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
       -skip_pin_swap -skip_buffer_removal
-    eco_legalize $before
+    set moved [eco_legalize $before]
     lassign [eco_figures] worst total hold
-    puts $report [format "round %d, legalized, estimated: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-      $round $worst $total $hold]
+    puts $report [format "round %d, legalized, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+      $round $moved $worst $total $hold]
     flush $report
   }
   # Take the wires off every net of a new, moved or resized cell
