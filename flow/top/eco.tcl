@@ -154,52 +154,83 @@ proc eco_open {odb} {
   set_dont_use $::dont_use_cells
 }
 
-# Extract, and time on the extracted parasitics. With estimate set, the placement estimate of
-# every net is made first and the extracted parasitics are read over it. That leaves the
-# estimator's source at placement, so that the repair estimates each net that it changes from
-# its Steiner tree. Without it the source was none: OpenROAD warned EST-0027 and timed every
-# new or changed net with no wire at all. On run top-e5 the slew repair's buffers then drove
-# up to 37.3 fF that they had not seen, and the routed top read WNS -124.8 ps where the repair
-# had ended at +30.0 ps.
-proc eco_extract {name {estimate 0}} {
+proc eco_extract {name} {
   global build sdc
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $build/$name.spef
+  read_spef -corner slow $build/$name.spef
+  read_spef -corner fast $build/$name.spef
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
-  read_spef -corner slow $build/$name.spef
-  read_spef -corner fast $build/$name.spef
 }
 
-# Estimate again the nets of the cells that the legalizer moved. The estimator marks them
-# changed, but only the next repair estimates them, and the figures after legalization would
-# otherwise read the nets at the cells' old places.
-proc eco_estimate_moved {places} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] eq [$inst getLocation]} continue
+# Estimate the named nets from their Steiner trees
+proc eco_estimate_nets {names} {
+  foreach name $names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      utl::error FLW 71 "ECO: net $name not found in the timer"
+    }
+    est::estimate_parasitic_net $net
+  }
+  return [llength $names]
+}
+
+# Signal nets of the given cells
+proc eco_signal_nets {insts} {
+  set nets [dict create]
+  foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
       dict set nets [$net getName] 1
     }
   }
-  if {[info exists nets]} {
-    foreach name [dict keys $nets] {
-      set net [sta::find_net $name]
-      if {$net eq "NULL" || $net eq ""} {
-        utl::error FLW 71 "ECO: net $name not found in the timer"
-      }
-      est::estimate_parasitic_net $net
-      incr count
+  return [dict keys $nets]
+}
+
+# Make the placement estimate of every net and read the extracted parasitics over it. That
+# sets the estimator's source to placement, so that the repair estimates each net that it
+# changes from its Steiner tree. Without it the source was none: OpenROAD warned EST-0027 and
+# timed every new or changed net with no wire at all. On run top-e5 the slew repair's buffers
+# then drove up to 37.3 fF that they had not seen, and the routed top read WNS -124.8 ps where
+# the repair had ended at +30.0 ps. This runs after the buffer removal and the tile balance,
+# since the estimator refuses a repair after edits that it did not follow (EST-0104, on the
+# first start of run top-e6), and the nets that those edits changed are estimated, not read
+# from the extraction.
+proc eco_estimate_over_extraction {spef before fed} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
     }
   }
-  return $count
+  set names {}
+  foreach name [lsort -unique [concat $fed [eco_signal_nets $added]]] {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend names $name
+    }
+  }
+  return [eco_estimate_nets $names]
+}
+
+# Estimate again the nets of the cells that the legalizer moved. The estimator follows no edit
+# outside a repair command, and the figures after legalization would otherwise read the nets
+# at the cells' old places.
+proc eco_estimate_moved {places} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  return [eco_estimate_nets [eco_signal_nets $moved]]
 }
 
 proc eco_figures {} {
@@ -211,7 +242,7 @@ eco_open $build/8_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
-eco_extract 8_eco_before 1
+eco_extract 8_eco_before
 lassign [eco_figures] worst total hold
 set report [open $build/reports/8_eco.rpt w]
 puts $report "nets renamed apart from their drivers: $::renamed"
@@ -255,7 +286,11 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   if {[$block designIsRouted 0]} {
     utl::error FLW 70 "ECO: the design counts as routed before repair; the repair would leave the placement estimates"
   }
-  puts $report "parasitics of changed nets: estimated ([est::have_estimated_parasitics])"
+  set estimated [eco_estimate_over_extraction $build/8_eco_before.spef $before $fed]
+  lassign [eco_figures] worst total hold
+  puts $report [format "placement estimate under the extraction, %d changed nets estimated: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $estimated $worst $total $hold]
+  flush $report
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
   # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
