@@ -174,6 +174,11 @@ proc eco_estimate_nets {names} {
     }
     est::estimate_parasitic_net $net
   }
+  # The estimate does not invalidate the timer's delays: on the tile, slack after legalization
+  # read the same to the femtosecond as before it
+  if {[llength $names] > 0} {
+    sta::delays_invalid
+  }
   return [llength $names]
 }
 
