@@ -445,8 +445,27 @@ The worst paths end at the ``res_data`` registers of ``u_readout`` and at the
 ends in two wire buffers of the slew repair, the last a BUFx2 that drives
 37.3 fF with a 249 ps slew and 109 ps of wire after it. The first round's
 estimate did not change after legalization (+6.8 ps both before and after),
-so the repair probably did not see the moved cells' wires. This has not been
-traced further. The sign-off run on top-e5 has not run.
+so the repair probably did not see the moved cells' wires.
+
+The ECO's log of top-e5 explains it: OpenROAD warned ``EST-0027 no estimated
+parasitics. Using wire load models.`` before both repairs. The ECO read the
+extracted SPEF but never made an estimate, so the estimator's source was none,
+and every net that the repair made or changed was timed with no wire at all:
+the slew repair's buffers were placed as if their output nets had no length,
+and the hold buffers as if their nets were free. ``repair_timing`` takes the
+detailed router as its source only on a routed design, and the removed and
+added buffers leave nets without wires, so it did not. Top-e3 and top-e2 had
+the same fault, with fewer new nets. The ECO now makes the placement estimate
+of every net after the buffer removal and the tile balance, reads the
+extraction over it, estimates the nets that those edits changed, and after
+each legalization estimates the nets of the cells that moved and invalidates
+the timer's delays (the estimator follows no edit outside a repair command).
+A first start of this order (estimate before the balance) stopped with
+``EST-0104 inconsistent parasitics state``, since the estimator refuses a
+repair after edits that it did not follow. The same steps on the routed tile
+(a side run, not a stage) ran two repair rounds without either error, and the
+slack after legalization then moved (50.11 to 50.02 ps), where before the fix
+it read the same to the femtosecond. The sign-off run on top-e5 has not run.
 
 First sign-off run of the top (run top-s1)
 ------------------------------------------
@@ -513,9 +532,47 @@ of these markers. The ECO now writes first, and it now also repairs slew and
 capacitance before timing, because it had repaired timing alone. Run top-e5
 has these changes, and its figures are in the section above.
 
+The project's own checks on the routed top (run flat-e3)
+--------------------------------------------------------
+
+The flat timing script and the scan shift simulation ran on top-e3's final
+views, the layout that top-s1 signed off on, beside ECO run top-e6 and with
+the operating system told to stop them first if memory ran short. The flat
+timing ran as ``sta -no_init -no_splash -exit scripts/flat_timing.tcl`` with
+its own output folder, and read 7,559,182 instances (the tiles' cells and the
+fill) with no loaded driver unannotated:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  insertion       skew  stall set stall hold    time
+   func   SS          -70.3       -608.7        4.9          0.0      632.7       95.3       86.2      293.5    583s
+   func   FF          132.2          0.0        7.9          0.0      413.3       90.8      454.5      135.2    616s
+   shift  FF         5607.1          0.0       -2.7         -7.1      413.3       90.8          -          -    558s
+   MISS shift_SS: session failed
+   MISS func_SS: setup WNS -70.3 ps
+   MISS func_SS: insertion 632.7 ps at u_tile_03/u_requant/pair_index[3]$_DFF_P_/CLK, limit 595 ps
+   MISS shift_FF: hold WNS -2.7 ps
+   FLAT TIMING FAIL
+
+The shift session at SS was stopped by the memory limit, so that corner has
+no figure. The worst setup path is the one that sign-off found
+(``wgt_data[30]`` into ``u_kernel_store.staged_row[158]``), 12.9 ps worse
+flat than at the top with the tile's views, and the shift hold miss is the
+same ``act_data[112]`` path as sign-off's hold miss at SS. The flat clock
+reaches the registers from 537.4 to 632.7 ps at SS, derated, against 595 ps;
+the latest are inside the tiles. The stall into every tile has +86.2 ps of
+setup at SS (``u_tile_30``) and +135.2 ps of hold at FF (``u_tile_00``) at
+worst; the per-tile table that the script writes is ``runs/stall_slack.rst``.
+
+The scan shift simulation first ran out of memory in Verilator, twice: the
+routed top's netlist holds 5,088,397 fill and tap cells, each an instance of
+an empty module. The script now copies each netlist without the cells that
+have no logic and no connection, and then compiled the top in 221 s. Both
+chains of the routed tile and all 33 chains of the routed top shifted their
+patterns through (2 and 33 PASS lines, seed 1).
+
 Not run
 -------
 
-A sign-off run on top-e5. The project's flat timing and the scan
-shift simulation of the routed top, whose runs beside the sign-off run were
-stopped by the memory limit. A sign-off run on a GDS read with joined paths.
+A sign-off run on top-e5. The flat timing's shift session at SS on the routed
+top. A sign-off run on a GDS read with joined paths.

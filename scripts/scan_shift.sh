@@ -84,6 +84,24 @@ if other:
 EOF
 }
 
+# Copy a netlist without its cells that have no logic and no connection (taps, fill, decap).
+# The routed top holds about five million fill cells, and with them Verilator ran out of memory
+# on a 47 GB machine; their models are empty, so leaving them out changes no signal.
+logic_only() {
+  python3 - "$1" "$2" <<'EOF'
+import re, sys
+physical = re.compile(r'^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$')
+dropped = 0
+with open(sys.argv[1]) as source, open(sys.argv[2], 'w') as target:
+    for line in source:
+        if physical.match(line):
+            dropped += 1
+        else:
+            target.write(line)
+print(f'scan_shift: {dropped} unconnected tap, fill and decap cells left out of {sys.argv[1]}')
+EOF
+}
+
 # Read each chain's length from the stitching reports. A top chain adds the tile chain that it
 # passes through.
 lengths_of() {
@@ -140,6 +158,13 @@ for level in $levels; do
       ;;
   esac
   write_stubs $netlists > "$folder/stubs.v" || fail "$level netlist has cells without a model"
+  copies=""
+  for netlist in $netlists; do
+    copy=$folder/$(basename "$(dirname "$netlist")")_$(basename "$netlist")
+    logic_only "$netlist" "$copy" || fail "cannot copy $netlist"
+    copies="$copies $copy"
+  done
+  netlists=$copies
   echo "scan_shift: $level, lengths $plusargs"
 
   # Compile
