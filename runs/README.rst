@@ -372,6 +372,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 27,186 judged in 5 rules, and 4 wires missing from the GDS
      - open: slack, electrical, routing, drc, lvs; IR drop 1.12 %, 259.7 mW
      - :doc:`top_route`
+   * - flat-e3
+     - both
+     - flat timing and scan shift on top-e3's final views with the tile's
+     - -70.3 flat
+     - -608.7 flat
+     - +4.9 SS, +7.9 FF; shift -2.7 FF, SS not run
+     - not run
+     - not run
+     - flat insertion 632.7 ps, skew 95.3 ps; stall +86.2 ps; 33 of 33 chains shift
+     - :doc:`top_route`
 
 The mutant checks of both levels, and the bench run that answered their
 survivors, are recorded in :doc:`mutants`.
