@@ -352,6 +352,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers
      - 581 slew buffers, 1131 hold buffers; flat spread 80.3 ps
      - :doc:`top_route`
+   * - top-e6
+     - ``wce_top``
+     - ECO on top-r3 as top-e5, with the changed nets' wires estimated; final stage and GDS
+     - -55.4 extracted
+     - -539.4 extracted
+     - +1.2 extracted
+     - not run
+     - 0 router markers
+     - 596 slew buffers, 745 hold buffers; flat spread 78.3 ps
+     - :doc:`top_route`
    * - tile-s1
      - ``wce_tile``
      - sign-off run on tile-r2's layout with the ``test=exact`` bench run

@@ -532,6 +532,41 @@ of these markers. The ECO now writes first, and it now also repairs slew and
 capacitance before timing, because it had repaired timing alone. Run top-e5
 has these changes, and its figures are in the section above.
 
+ECO with estimated wires (run top-e6)
+-------------------------------------
+
+Run top-e6 is top-e5's ECO with the estimates above, on the same routed
+database (top-r3), and it went on through the final stage and the GDS:
+
+.. code-block:: text
+
+   unloaded buffers removed: 37
+   tile clock balance: 29 delay buffers
+   placement estimate under the extraction, 62 changed nets estimated: WNS -75.5 ps, TNS -1499.5 ps, hold WNS -32.5 ps
+   round 1, legalized, 2732 nets estimated again: WNS 25.8 ps, TNS 0.0 ps, hold WNS 12.0 ps
+   round 2, legalized, 2 nets estimated again: WNS 30.0 ps, TNS 0.0 ps, hold WNS 12.0 ps
+   repair: 1456 cells added, 3178 nets routed again
+   router markers after the ECO: 0
+   after: WNS -55.4 ps, TNS -539.4 ps, hold WNS 1.2 ps (extracted, both corners)
+   after: flat estimate            531.4 to 609.7 ps, spread 78.3 ps (limits 595 ps, 100 ps)
+
+The slew repair inserted 596 buffers in 797 nets (894 slew and 15
+capacitance violations found), setup repair 47 buffers and 121 resizes, and
+hold repair 745 buffers at 914 endpoints, against 1131 on top-e5, since the
+hold buffers' own wires now count. Hold is met after routing (+1.2 ps). The
+router's markers went 14,978, 2,647, ... 123, 49, 28 and reached none in its
+19th pass. The KLayout log of the GDS has no warning about joined paths.
+
+Setup still misses by 55.4 ps at 20 endpoints in two groups. The worst go
+from ``u_act_buffer.u_writer.write_group[0]`` to the write data of the SRAMs
+``u_set_a_3`` and ``u_set_b_3``; their last stage is a BUFx2
+(``place10987``) whose input wire, behind the slew repair's BUFx16f
+(``wire20730``, 43.0 fF), adds about 200 ps. The others end at the
+``res_data`` outputs and registers of ``u_readout``, behind the same kind of
+long wires. The estimate put +30 ps on these paths, so the routed wires of
+the long nets are slower than the placement estimate's layer average; why
+(the layers the router gave them, or their resistance) is not yet traced.
+
 The project's own checks on the routed top (run flat-e3)
 --------------------------------------------------------
 
