@@ -382,6 +382,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 27,186 judged in 5 rules, and 4 wires missing from the GDS
      - open: slack, electrical, routing, drc, lvs; IR drop 1.12 %, 259.7 mW
      - :doc:`top_route`
+   * - top-s2
+     - ``wce_top``
+     - sign-off run on top-e6's layout (2 h 35 min)
+     - -55.4
+     - -333.5
+     - +0.6
+     - 0
+     - none judged; routing and lvs clean
+     - open: slack, electrical (236 slew pins); IR drop 1.12 %, 259.7 mW
+     - :doc:`top_route`
    * - flat-e3
      - both
      - flat timing and scan shift on top-e3's final views with the tile's
@@ -398,5 +408,5 @@ survivors, are recorded in :doc:`mutants`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's row is from run
-tile-s1 (the same figures as tile-r2), and the top's from run top-s1.
+tile-s1 (the same figures as tile-r2), and the top's from run top-s2.
 

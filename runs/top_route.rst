@@ -567,6 +567,71 @@ long wires. The estimate put +30 ps on these paths, so the routed wires of
 the long nets are slower than the placement estimate's layer average; why
 (the layers the router gave them, or their resistance) is not yet traced.
 
+Sign-off run on top-e6 (run top-s2)
+-----------------------------------
+
+Run top-s2 is ``signoff run signoff/wce_top.toml -j 8 --record`` on the
+layout of top-e6 (2 h 35 min, 07:20 to 09:15). The router's patches, the slew
+repair and the GDS read with joined paths did what they were for: ``routing``,
+``drc`` and ``lvs`` find nothing, and failed only because their pending rows
+were still listed (``nothing fails under the pending row``). Those rows are
+now removed. Hold is met, and two checks stay open:
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 3254 s
+           fail slew/func/SS: 236 pins over; worst _24441_/B 0.4983 ns (at most 0.32), place10489/A 0.4744 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst _31980_/Y 24.36 fF (at most 23.04)
+   OPEN  slack        34 of 36 items passed, 3256 s
+           fail setup/func/SS: -0.055399 ns (at least 0), u_act_buffer.u_writer.write_group[0]$_DFF_P_/QN to u_act_buffer.u_set_b_3.u_macro/wd_in[31]; 19 of 14441 endpoints miss, by 0.3335 ns in all
+           fail output_setup/func/SS: -0.051216 ns (at least 0), u_readout.res_data[29]$_DFF_P_/QN to res_data[29]; 8 of 197 endpoints miss, by 0.2123 ns in all
+   FAIL  drc          3 of 4 items passed, 4801 s
+           fail pending/*: nothing fails under the pending row wce_top:drc: remove the row
+   FAIL  routing      6 of 7 items passed, 6985 s
+           fail pending/*: nothing fails under the pending row wce_top:routing: remove the row
+   FAIL  lvs          7 of 8 items passed, 1424 s
+           fail pending/*: nothing fails under the pending row wce_top:lvs: remove the row
+   SIGNOFF FAIL wce_top (not signed off): 24 passed; failed: routing, drc, lvs; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-s1 (top-e3)
+     - top-s2 (top-e6)
+   * - setup WNS at SS
+     - -57.4 ps, 22 endpoints
+     - -55.4 ps, 19 endpoints, and -51.2 ps at 8 outputs
+   * - hold WNS
+     - -6.9 ps
+     - +0.6 ps
+   * - pins over the slew limit at SS
+     - 1020
+     - 236
+   * - pins over their capacitance limit
+     - 7
+     - 1
+   * - judged DRC markers
+     - 27,186 in 5 rules
+     - none
+   * - router rules broken
+     - 30,191 M2 minimum area among others
+     - none
+   * - wire ends missing from the GDS
+     - 4
+     - none
+   * - IR drop, power
+     - 1.12 %, 259.7 mW
+     - 1.12 % (7.8 mV), 259.7 mW
+
+The setup figure agrees with the ECO's own extracted figure to 0.1 ps. The
+slew misses left are at load pins of long nets (``place10489/A``,
+``place10987/A`` among them), and the worst setup paths run through those
+nets: the routed long wires of the top are slower than the ECO's placement
+estimate. Everything else, sign-off's ``clocks`` check among it (clock
+arrival 540.4 ps at SS), passes. ``runs/signoff.csv`` now holds the top's
+row from top-s2.
+
 The project's own checks on the routed top (run flat-e3)
 --------------------------------------------------------
 

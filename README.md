@@ -7,25 +7,25 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Routed top level, the metal layers of run top-e3's GDS](runs/top_final.png)
+![Routed top level, the metal layers of run top-e6's GDS](runs/top_final.png)
 
 The design is not signed off. The tile (`wce_tile`) passes every check of a
 whole sign-off run (run tile-s1, with the bench as it now stands). The top
 (`wce_top`) is built on that tile's views with a clock trunk of the project's
 own, routed in detail and repaired by an ECO on the extracted top (run
-top-e3, no router marker). Its first whole sign-off run (run top-s1, on
-top-e3) leaves five checks open: `slack` (setup -57.4 ps at 22 `wgt_data`
-endpoints, hold -6.9 ps at 4 `act_data` endpoints), `electrical` (1020 pins
-over the slew limit), `routing` and `drc` (minimum area and enclosure, where
-the ECO had dropped the router's patches) and `lvs` (4 wire ends that the
-GDS writer dropped). Every other check passes. `signoff/pending` lists each open item with its figure.
+top-e6, no router marker). Its last whole sign-off run (run top-s2, on
+top-e6) leaves two checks open: `slack` (setup -55.4 ps at 19 endpoints into
+the SRAMs' write data and -51.2 ps at 8 `res_data` outputs; hold is met) and
+`electrical` (236 pins over the slew limit at SS). Routing, DRC and LVS are
+clean, and every other check passes. `signoff/pending` lists each open item
+with its figure.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
-| core clock, top | as above | sign-off on top-e3: setup -57.4 ps (22 endpoints, 205.9 ps in all), hold -6.9 ps (4 endpoints); the ECO of top-e2 had read -24.6 ps and -9.4 ps; not met | top-s1, top-e2 |
+| core clock, top | as above | sign-off on top-e6: setup -55.4 ps (19 endpoints, 333.5 ps in all) and -51.2 ps at 8 outputs, hold +0.6 ps; not met (top-s1 on top-e3: -57.4 ps, hold -6.9 ps) | top-s2, top-s1 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -36,8 +36,8 @@ GDS writer dropped). Every other check passes. `signoff/pending` lists each open
 | clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on top-e3, extracted: tile pins 390.9 to 411.2 ps, top registers 537.4 to 611.2 ps, the ECO's flat estimate 532.0 to 611.2 ps; the flat timing script, through the tiles' own trees: 537.4 to 632.7 ps at SS, not met; sign-off's clock arrival figure 541.1 ps at SS | tile-r2, top-e3, flat-e3, top-s1 |
 | clock skew | 100 ps | tile 45 ps (sign-off); flat 95.3 ps at SS and 90.8 ps at FF on top-e3's views (flat timing script); sign-off's `clocks` check passes at the top | tile-r2, flat-e3, top-s1 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +86.2 ps at SS (u_tile_30), hold +135.2 ps at FF (u_tile_00), every tile positive; the flat run as a whole fails | flat-e3 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s1 |
-| power (workload, TT) | reported | tile 10.35 mW; top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, top-s1 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s2 |
+| power (workload, TT) | reported | tile 10.35 mW; top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, top-s2 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -126,16 +126,19 @@ writes its database and reports under `build/`.
   changed with no wire at all (warning EST-0027). The ECO now makes the
   placement estimate, reads the extraction over it, and estimates the nets
   of moved cells after each legalization (run top-e6).
-- The GDS of top-e3 lost 4 wire ends on M2, at paths whose last segment is
-  3 nm long, where KLayout warned that it joined short-edged segments. The
-  top's DEF is now read with joined paths, which keeps such paths whole; no
-  sign-off run has checked a GDS written so yet.
-- The ECO wrote its database after it extracted, which drops the router's
-  patches. Sign-off then found 30,191 M2
-  minimum-area markers and DRC markers in 5 rules that stock blocks do not
-  break (25,360 of V1 enclosure by M2 among them). The ECO now writes first.
-- The ECO repaired timing alone, and sign-off found 1020 pins over the 320 ps
-  slew limit at SS. It now repairs slew and capacitance first.
+- Sign-off on top-e3 (run top-s1) found 4 wire ends missing from the GDS, at
+  M2 paths whose last segment is 3 nm long; router-rule and DRC markers
+  (30,191 M2 minimum-area among them), because the ECO wrote its database
+  after extraction, which drops the router's patches; and 1020 pins over the
+  slew limit, because the ECO repaired timing alone. The top's DEF is now read
+  with KLayout's joined paths, the ECO writes before it extracts and repairs
+  slew and capacitance first: on top-e6 (run top-s2) routing, DRC and LVS are
+  clean and 236 slew pins remain, on long routed nets.
+- Setup on top-e6 misses by 55.4 ps into the SRAMs' write data and by 51.2 ps
+  at the `res_data` outputs. Both end in long wires behind the ECO's slew
+  buffers, which the routed top makes slower than the ECO's placement
+  estimate (+30 ps). Why the routed long wires are slower (their layers or
+  their resistance) is not yet traced.
 - The input and output budgets count from the mean clock arrival, and the 5 %
   derates on about 550 ps of insertion separate the launch and capture clocks
   of a port path by up to about 100 ps, which leaves a narrow window for the
