@@ -471,10 +471,11 @@ First sign-off run of the top (run top-s1)
 ------------------------------------------
 
 .. image:: top_final.png
-   :alt: Metal layers of the top's GDS after run top-e3
+   :alt: Metal layers of the top's GDS after run top-e6
 
-The picture shows the metal layers of top-e3's GDS, the tiles in their four
-rows and the SRAMs along the bottom edge, written by
+The picture shows the metal layers of top-e6's GDS (the layout of run top-s2
+below; top-e3's looked the same at this scale), the tiles in their four rows
+and the SRAMs along the bottom edge, written by
 ``python3 flow/common/layout_image.py build/wce_top/final.gds runs/top_final.png 900``.
 
 Run top-s1 is ``signoff run signoff/wce_top.toml -j 8 --record`` on the layout
