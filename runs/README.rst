@@ -392,6 +392,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - open: slack, electrical (236 slew pins); IR drop 1.12 %, 259.7 mW
      - :doc:`top_route`
+   * - flat-e6
+     - both
+     - flat timing and scan shift on top-e6's final views with the tile's
+     - -55.4 flat
+     - -511.9 flat
+     - +9.9 SS, +7.9 FF; shift -9.6 SS, -4.6 FF
+     - not run
+     - not run
+     - flat insertion 632.1 ps, skew 95.0 ps; stall +67.3 ps; 33 of 33 chains shift
+     - :doc:`top_route`
    * - flat-e3
      - both
      - flat timing and scan shift on top-e3's final views with the tile's

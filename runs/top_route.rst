@@ -672,8 +672,28 @@ have no logic and no connection, and then compiled the top in 221 s. Both
 chains of the routed tile and all 33 chains of the routed top shifted their
 patterns through (2 and 33 PASS lines, seed 1).
 
+The same checks on top-e6's final views (run flat-e6) ran after sign-off run
+top-s2 had ended; a first try beside it was stopped by the memory limit. The
+flat timing, as ``FLAT_RUN=top-e6``, wrote ``runs/stall_slack.rst``:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  insertion       skew  stall set stall hold    time
+   func   SS          -55.4       -511.9        9.9          0.0      632.1       95.0       67.3      312.9    610s
+   func   FF          132.8          0.0        7.9          0.0      413.1       92.0      446.2      144.8    618s
+   shift  SS         5438.9          0.0       -9.6        -95.0      632.1       95.0          -          -    540s
+   shift  FF         5606.9          0.0       -4.6        -12.6      413.1       92.0          -          -    569s
+   FLAT TIMING FAIL
+
+Flat setup equals sign-off's. The shift-mode hold misses (worst
+``act_data[127]`` into ``u_act_buffer.u_writer.g_edge[3].tail[31]`` at SS)
+are input paths that sign-off, timing the tiles by their views, passes; the
+flat clock reaches the top's registers by way of the same trunk, so the
+difference lies in the ports' budgets against the flat clock, which is not
+traced. The scan shift simulation of top-e6's netlist passed all 33 chains
+(compile 173 s).
+
 Not run
 -------
 
-A sign-off run on top-e5. The flat timing's shift session at SS on the routed
-top. A sign-off run on a GDS read with joined paths.
+A sign-off run on top-e5. A new ECO on the findings of top-s2.

@@ -33,9 +33,9 @@ with its figure.
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on top-e3, extracted: tile pins 390.9 to 411.2 ps, top registers 537.4 to 611.2 ps, the ECO's flat estimate 532.0 to 611.2 ps; the flat timing script, through the tiles' own trees: 537.4 to 632.7 ps at SS, not met; sign-off's clock arrival figure 541.1 ps at SS | tile-r2, top-e3, flat-e3, top-s1 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 95.3 ps at SS and 90.8 ps at FF on top-e3's views (flat timing script); sign-off's `clocks` check passes at the top | tile-r2, flat-e3, top-s1 |
-| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +86.2 ps at SS (u_tile_30), hold +135.2 ps at FF (u_tile_00), every tile positive; the flat run as a whole fails | flat-e3 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on top-e3, extracted: tile pins 390.9 to 411.2 ps, top registers 537.4 to 611.2 ps, the ECO's flat estimate 532.0 to 611.2 ps; the flat timing script, through the tiles' own trees, on top-e6: 537.1 to 632.1 ps at SS, not met; sign-off's clock arrival figure 540.4 ps at SS | tile-r2, top-e3, flat-e6, top-s2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 95.0 ps at SS and 92.0 ps at FF on top-e6's views (flat timing script); sign-off's `clocks` check passes at the top | tile-r2, flat-e6, top-s2 |
+| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +67.3 ps at SS (u_tile_30), hold +144.8 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e6 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s2 |
 | power (workload, TT) | reported | tile 10.35 mW; top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, top-s2 |
 
@@ -148,14 +148,14 @@ writes its database and reports under `build/`.
   411.2 ps against 380: the tile's own insertion of 141 to 199 ps leaves the
   top under 400 ps to its registers. Sign-off's `clocks` check passes.
 - `make signoff` from a clean checkout has not been run through the top.
-- The project's flat timing on top-e3's routed views (run flat-e3) fails:
-  setup -70.3 ps at SS on the `wgt_data` path that sign-off also found, hold
-  -2.7 ps at FF in shift mode, and the clock reaches the registers up to
-  632.7 ps at SS against 595 ps (skew 95.3 ps). Its shift session at SS was
-  stopped by the memory limit. The stall has +86.2 ps of setup and +135.2 ps
-  of hold into the tiles at worst.
-- The scan shift simulation passes on the routed netlists of top-e3 and the
-  tile (33 and 2 chains, run flat-e3), once the script left the routed top's
+- The project's flat timing on top-e6's routed views (run flat-e6) fails:
+  setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
+  SS and -4.6 ps at FF in shift mode on `act_data` inputs (which sign-off,
+  with the tiles' views, passes), and the clock reaches the registers up to
+  632.1 ps at SS against 595 ps (skew 95.0 ps). The stall has +67.3 ps of
+  setup and +144.8 ps of hold into the tiles at worst (`runs/stall_slack.rst`).
+- The scan shift simulation passes on the routed netlists of top-e6 and the
+  tile (33 and 2 chains, run flat-e6), once the script left the routed top's
   five million unconnected fill and tap cells out of the Verilator compile.
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
