@@ -114,6 +114,18 @@ set eco_hold_setup_margin 20
 # Optimization passes of the ECO's detailed routing, as many as the routing stage's
 set eco_route_passes 32
 set eco_setup_margin 30
+# Share of nets, by worst slack, that the ECO's global routing treats as critical, as in the
+# global routing stage
+set eco_critical_nets 10
+# Wire resistance (kohm/um) and capacitance (fF/um) of a second slew pass, per um of a net's
+# Steiner length. On run top-e6, 159 of the 236 pins that sign-off (run top-s2) found over the
+# slew limit were on nets from a tile's result outputs to the readout, 100 to 130 um long by
+# their pins: they ran through the channels between the tiles on M2 and M3, 1.41 times their
+# pin span on average. The first pass, with the kit's average wire (32 ohm/um, 0.173 fF/um),
+# found these nets over the limit on their extraction but placed no buffer, since its own
+# estimate of them passed. The second pass estimates with M2's wire at 1.41 times the length.
+set eco_channel_wire_res [expr {0.0462311 * 1.41}]
+set eco_channel_wire_cap [expr {0.184542 * 1.41}]
 
 # Legalize only the new and resized cells: lock the others around the placer
 proc eco_legalize {before} {
@@ -297,6 +309,17 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
     $estimated $worst $total $hold]
   flush $report
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+  # Second pass on the nets that still miss: the first pass's own nets keep their estimates,
+  # so only nets over a limit on their extraction or on those estimates are buffered again
+  # (see eco_channel_wire_res). The kit's average wire is set back for the timing repair.
+  set_wire_rc -signal -resistance $eco_channel_wire_res -capacitance $eco_channel_wire_cap
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_clock_wire_rc
+  lassign [eco_figures] worst total hold
+  puts $report [format "slew and capacitance repaired, two passes: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $worst $total $hold]
+  flush $report
   # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
   # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
   # the wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps
@@ -340,7 +363,13 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
     }
   }
   puts $report [format "repair: %d cells added, %d nets routed again" $added [dict size $touched]]
-  global_route -end_incremental
+  # Assign layers by resistance and slack, as the global routing stage does. Without the flag
+  # the incremental router assigned by congestion alone: on run top-e6, the ECO's new nets of
+  # 100 to 300 um by their pins ran 1.41 times that span with 30 % on M2 and 49 ohm per um of
+  # span, against 1.07, 11 % and 28 ohm/um for the stage's nets of that length. The worst
+  # setup path of run top-s2 ends in one of them: wire20730 to place10987, 120 um apart, took
+  # 249 um of wire, 140 um of it on M2.
+  global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets
   # Route every net again in detail on the new guides. With the untouched nets' wires kept, the
   # router's track assignment took all 335,000 wires again, as in the routing stage, and its
   # first pass had 2.1 million markers at 80 % (run top-e1, stopped there). With every wire
