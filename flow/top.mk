@@ -96,6 +96,9 @@ $(TOP)/7_groute.odb: $(TOP)/6_cts.odb $(BUILD)/stamps/top_groute.sum
 $(TOP)/8_route.odb: $(TOP)/7_groute.odb $(BUILD)/stamps/top_route.sum
 	$(call top_stage,8_route,route)
 
+# The ECO runs alone on the machine. Its detailed routing took most of its 2 h 35 min at
+# 8 threads (run top-e7), at up to 36 GB.
+$(TOP)/8_eco.odb: TOP_THREADS := 12
 $(TOP)/8_eco.odb: $(TOP)/8_route.odb $(BUILD)/stamps/top_eco.sum
 	$(call top_stage,8_eco,eco)
 

@@ -126,6 +126,14 @@ set eco_critical_nets 10
 # estimate of them passed. The second pass estimates with M2's wire at 1.41 times the length.
 set eco_channel_wire_res [expr {0.0462311 * 1.41}]
 set eco_channel_wire_cap [expr {0.184542 * 1.41}]
+# Wire resistance (kohm/um) and capacitance (fF/um) of the ECO's nets in the hold repair. With
+# the resistance-aware global routing, the ECO's nets of 20 to 300 um by their pins took a
+# median of 12.0 to 14.3 ohm and 0.16 to 0.18 fF per um of span on run top-e7, mostly on M6
+# and M7, against the kit's average wire of 32.3 ohm/um. Repaired on the average wire, hold
+# read +12.0 ps and the routed top -14.9 ps (wgt_data[18] into u_kernel_store.staged_row[146],
+# both nets of the path on M6 and M7). Setup keeps the average wire, which is the slow side.
+set eco_hold_wire_res 0.0120
+set eco_hold_wire_cap 0.160
 
 # Legalize only the new and resized cells: lock the others around the placer
 proc eco_legalize {before} {
@@ -250,6 +258,44 @@ proc eco_estimate_moved {places} {
   return [eco_estimate_nets [eco_signal_nets $moved]]
 }
 
+# Signal nets of every new, moved or resized cell, and the nets that fed removed buffers
+proc eco_touched_nets {before fed} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach name $fed {
+    if {[$block findNet $name] ne "NULL"} {
+      dict set names $name 1
+    }
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    lappend changed $inst
+  }
+  foreach name [eco_signal_nets $changed] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+
+# Set the kit's average wire and estimate the ECO's nets with it
+proc eco_average_wire {before fed} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_clock_wire_rc
+  return [eco_estimate_nets [eco_touched_nets $before $fed]]
+}
+
+# Repair hold with the ECO's nets on the upper layers' wire (see eco_hold_wire_res)
+proc eco_repair_hold {before fed} {
+  global eco_hold_wire_res eco_hold_wire_cap eco_hold_margin eco_hold_setup_margin
+  set_wire_rc -signal -resistance $eco_hold_wire_res -capacitance $eco_hold_wire_cap
+  eco_estimate_nets [eco_touched_nets $before $fed]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
+    -skip_pin_swap -skip_buffer_removal
+  eco_average_wire $before $fed
+}
+
 proc eco_figures {} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -312,13 +358,14 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   # Second pass on the nets that still miss: the first pass's own nets keep their estimates,
   # so only nets over a limit on their extraction or on those estimates are buffered again
   # (see eco_channel_wire_res). The kit's average wire is set back for the timing repair.
+  # The second pass's nets are estimated again on the average wire, since on run top-e7 they
+  # kept the channel wire into the timing repair.
   set_wire_rc -signal -resistance $eco_channel_wire_res -capacitance $eco_channel_wire_cap
   repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_clock_wire_rc
+  set estimated [eco_average_wire $before $fed]
   lassign [eco_figures] worst total hold
-  puts $report [format "slew and capacitance repaired, two passes: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    $worst $total $hold]
+  puts $report [format "slew and capacitance repaired, two passes, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $estimated $worst $total $hold]
   flush $report
   # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
   # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
@@ -327,8 +374,7 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   foreach round {1 2} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
       -skip_pin_swap -skip_buffer_removal
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
-      -skip_pin_swap -skip_buffer_removal
+    eco_repair_hold $before $fed
     set moved [eco_legalize $before]
     lassign [eco_figures] worst total hold
     puts $report [format "round %d, legalized, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
@@ -398,6 +444,9 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   lassign [eco_figures] worst total hold
   puts $report [format "after: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
   report_stage_timing $build/reports/8_eco_after_timing.rpt
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/8_eco_after_electrical.rpt
+  set over [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/reports/8_eco_after_electrical.rpt]]]
+  puts $report "after: $over pins over their slew or capacitance limits (8_eco_after_electrical.rpt)"
   report_flat_insertion $build/reports/8_eco_after_flat_clock.rpt
   puts $report "after: [exec tail -1 $build/reports/8_eco_after_flat_clock.rpt]"
 }
