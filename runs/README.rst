@@ -362,6 +362,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers
      - 596 slew buffers, 745 hold buffers; flat spread 78.3 ps
      - :doc:`top_route`
+   * - top-e7
+     - ``wce_top``
+     - ECO on top-r3 as top-e6, with resistance-aware routing and a second slew pass; final stage and GDS
+     - -29.0 extracted
+     - -135.5 extracted
+     - -14.9 extracted
+     - not run
+     - 1 router marker
+     - 1023 slew buffers, 745 hold buffers; 347 slew pins (OpenSTA, SS); flat spread 78.0 ps
+     - :doc:`top_route`
    * - tile-s1
      - ``wce_tile``
      - sign-off run on tile-r2's layout with the ``test=exact`` bench run

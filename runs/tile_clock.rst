@@ -149,3 +149,129 @@ sizing the gates and clusters.
 
 Not checked: routed parasitics, the FF corner alone, the flat insertion with
 the top, and sign-off.
+
+Own tree builder (trials tile-c7 to tile-c27)
+---------------------------------------------
+
+These trials ran changed copies of the clock tree stage on the same placed
+tile, each with the stage's setup and hold repair, 4 threads and placement
+estimates. Trial c6 was run again as the reference (2,162 hold buffers in that
+run). The tree of the best trial, c26, is in ``flow/tile/cts_own_tree.tcl``,
+which the flow does not yet use. It builds the whole tree in the script, with
+no delay buffer and without the tree builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placement
+   * - root
+     - 4 BUFx12f on the port net (east, south-west, north-west, product gate)
+     - 4 um inside the pin
+   * - hub
+     - BUFx12f with up to 18 fF of gate clock pins within 25 um
+     - centre of its gates
+   * - small trunk and branches
+     - BUFx16f trunk on the east root, BUFx12f branches of up to 12 fF
+     - centre of their gates
+   * - clock gate
+     - ICGx8DC with 4 or more leaves, ICGx4 otherwise, then sized down to balance
+     - centre of its leaves
+   * - leaf
+     - BUFx12f with up to 28 flops, BUFx16f above 32, at most 8 a gate
+     - centre of its flops
+
+Gates of 24 flops or fewer drive their flops directly and sit one stage deeper.
+After the tree is built, each group that ends more than 15 ps ahead of the
+latest flop steps its gate down (ICGx8DC to ICGx2) and then its leaves, and a
+step is undone where it leaves a clock pin slope above 70 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - From the pin (ps)
+     - Skew (ps)
+     - WNS (ps)
+     - Hold buffers
+   * - c6
+     - the flow's tree, run again
+     - 170.4 to 222.9
+     - 52.4
+     - +9.9
+     - 2,162
+   * - c7
+     - own upper tree, gated trees by the builder with ``-clk_nets``
+     - 107.6 to 241.0
+     - 133.4
+     - +19.9
+     - 3,383
+   * - c8
+     - own leaves driven by each gate, gate at their centre
+     - 108.0 to 217.2
+     - 109.2
+     - +10.5
+     - 2,740
+   * - c14
+     - one root at the pin for each region
+     - 136.5 to 196.5
+     - 60.0
+     - +10.4
+     - 2,305
+   * - c21
+     - balancing by sizing, a root of its own for the product gate
+     - 144.4 to 189.7
+     - 45.4
+     - +10.3
+     - 2,599
+   * - c26
+     - BUFx12f roots, hubs and leaves, finer gate steps, slope limit
+     - 146.0 to 183.1
+     - 37.1
+     - +11.5
+     - 2,458
+
+TNS is 0.0 and hold WNS about +11.8 ps in every trial. The port's own arrival
+is 17.8 ps in c26 against 21.8 ps in c6, so from the port c26 gives 163.6 to
+200.7 ps. The flow's global routing stage, run unchanged on c26's database,
+gave 169.7 to 211.6 ps from the port, against 200.0 to 254.3 ps for c6.
+
+The builder, given an upper tree (c7), moved every listed gate to the centre
+of its flops away from the branch placed for it, and kept three buffer levels
+below the large gates, so c8 builds the gated part in the script. A single
+root then carried up to 74 fF, with 34 ps of wire and a 116 ps slope at the far
+hubs (c12); one root for each region (c14) took 21 ps off the latest flop.
+BUFx24 was 3 to 7 ps slower than BUFx16f and BUFx12f at 20 to 30 fF, and more
+roots on the port raised the port's own arrival by as much as they saved.
+
+In c26 the latest flops are behind the multiply unit's row gates:
+
+.. code-block:: text
+
+     4   10.5   40.7   17.8   17.8 ^ clk (in)
+     3   22.9   26.2   29.2   47.1 ^ clk_root_south_west/Y (BUFx12f_ASAP7_75t_L)
+                75.4   23.2   70.3 ^ clk_hub_3/A (BUFx12f_ASAP7_75t_L)
+     3   17.9   27.8   36.6  106.9 ^ clk_hub_3/Y (BUFx12f_ASAP7_75t_L)
+     7   34.0   59.0   37.9  147.3 ^ u_multiply/g_row_gate[1].u_accumulator_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
+    28   27.4   37.7   38.5  193.7 ^ u_multiply/g_row_gate[1].u_accumulator_gate.u_icg_leaf_5/Y (BUFx12f_ASAP7_75t_L)
+
+These gates sit 91 um from the pin, and the flops of each row gate are spread
+over the whole multiply area (about 54 x 46 um), so the part from the gate to
+its flops takes 91 to 102 ps in every trial from c14 on. Grouping each gate's
+flops at placement is the likely next step for the last 18 ps.
+
+The stage's reports of c26 also give:
+
+- no slew, load or fanout violator
+- a worst clock slope at a flop of 63.0 ps at SS and 44.2 ps at TT
+- flops on port paths within -16.6 to +10.6 ps of the mean arrival
+- setup +410.8 ps and hold +11.8 ps at FF
+- 325.0 ps of stall slack into the gates (c6: 322.1 ps)
+
+The script, run twice, gave the same figures.
+
+Not checked: detailed routing, extraction and the routed views of any trial,
+the flat insertion with the top, sign-off, the shift mode, and equivalence on
+a netlist with the ICGx8DC to ICGx2 gates. Each figure is from one run.

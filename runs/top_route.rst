@@ -689,11 +689,152 @@ Flat setup equals sign-off's. The shift-mode hold misses (worst
 ``act_data[127]`` into ``u_act_buffer.u_writer.g_edge[3].tail[31]`` at SS)
 are input paths that sign-off, timing the tiles by their views, passes; the
 flat clock reaches the top's registers by way of the same trunk, so the
-difference lies in the ports' budgets against the flat clock, which is not
-traced. The scan shift simulation of top-e6's netlist passed all 33 chains
-(compile 173 s).
+difference lies in the ports' budgets against the flat clock. The paths of
+both reports (flat-e6 ``shift_SS.rpt``, top-s2 ``timing/shift/SS/hold.rpt``)
+show it: the data and capture sides are the same to the picosecond (capture
+clock 604.8 ps, data 111 ps after the reference), and only the register whose
+clock the budget counts from differs. The budget counts from the register
+nearest the mean clock arrival of the registers that the session times. The
+flat session times the tiles' flops as well, and in shift mode the registers
+behind the clock gates that the script holds open; it chose
+``u_readout.seen_q`` (492.3 ps, early). Sign-off, with the tile's views,
+chose ``u_config.windows[14]`` (502.5 ps). Which of the two populations moved
+the mean was not separated. Sign-off's hold on this path is +0.6 ps, so the 10.2 ps between
+the two references decides it. The ECO repairs hold in the functional mode
+only, where these inputs have more margin; a shift-mode hold repair, or a
+margin on the stream inputs, is not yet in the flow. The scan shift
+simulation of top-e6's netlist passed all 33 chains (compile 173 s).
+
+Long routed nets after the ECO (read on top-e6)
+-----------------------------------------------
+
+The routed nets of top-e6 were read from its final DEF (wire length by layer,
+each net's pin span from its cells' places), and the ECO's own nets told apart
+from the stage's by their names' numbers (above ``wire20678``, the highest in
+``8_eco_before.spef``). Resistance is counted with the kit's layer values of
+the flow's RC setting (M2 46.2, M3 36.3, M4 20.3, M6 11.9 ohm/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets, 100 to 300 um by their pins
+     - Nets
+     - Routed length / span
+     - Share on M2
+     - Resistance per um of span
+   * - the routing stage's
+     - 2,938
+     - 1.07
+     - 11 %
+     - 28.2 ohm
+   * - the ECO's
+     - 133
+     - 1.41
+     - 30 %
+     - 49.1 ohm
+
+The worst setup path of top-s2 ends in one of the ECO's nets: ``wire20730``
+to ``place10987``, 120 um apart, took 249 um of wire, 140 um of it on M2.
+The ECO's incremental global routing ran without ``-resistance_aware``, so it
+assigned layers by congestion alone; ``global_route -end_incremental`` takes
+the flag and hands it to the router.
+
+Of the 236 pins over the slew limit, 159 are on the nets from the tiles'
+``res_data`` outputs to the readout (``tile_results``). 936 of these 2,048
+nets span 100 to 130 um, run through the channels between the tiles on M2 and
+M3 at 1.41 times their span, and the 159 misses are all among them; none
+shorter misses. The ECO's slew repair found them over the limit on their
+extraction but left them: it places buffers by its own estimate of the net
+(the kit's average wire, 32.3 ohm/um and 0.173 fF/um over the Steiner
+length), and that estimate passed. Another 62 pins are on the stage's other
+nets and 15 on the ECO's.
+
+ECO with resistance-aware routing and a second slew pass (run top-e7)
+---------------------------------------------------------------------
+
+Run top-e7 repeats the ECO of top-e6 on top-r3 with two changes, both in
+``flow/top/eco.tcl``:
+
+- ``global_route -end_incremental -resistance_aware -critical_nets_percentage 10``,
+  as the global routing stage routes.
+- A second ``repair_design`` after the first, with the wire set to M2's
+  resistance and capacitance at 1.41 times the length (65.2 ohm/um,
+  0.260 fF/um). The first pass's new nets keep their estimates, so the second
+  pass acts on the nets that are still over a limit, most of them on their
+  extraction. The kit's average wire is set back for the timing repair.
+
+Margins, passes and every other setting are those of top-e6.
+
+The second pass found 376 nets over a limit and put 427 buffers on them; the
+first found 894 as before. The rest ran as in top-e6 (914 hold endpoints, 745
+hold buffers), and the router ended with 1 marker after its 32 passes, where
+top-e6 had none. ``8_eco.rpt``:
+
+.. code-block:: text
+
+   slew and capacitance repaired, two passes: WNS -75.5 ps, TNS -1337.7 ps, hold WNS -32.5 ps
+   round 1, legalized, 3534 nets estimated again: WNS 25.8 ps, TNS 0.0 ps, hold WNS 12.0 ps
+   round 2, legalized, 2 nets estimated again: WNS 30.0 ps, TNS 0.0 ps, hold WNS 12.0 ps
+   repair: 1882 cells added, 3956 nets routed again
+   router markers after the ECO: 1
+   after: WNS -29.0 ps, TNS -135.5 ps, hold WNS -14.9 ps (extracted, both corners)
+
+No sign-off run was made on top-e7. Its final netlist and SPEF were read in
+OpenSTA at SS in the functional mode, with the tile's slow view, as sign-off
+times the top. The same reading of top-e6 gave sign-off's figures (setup
+-55.4 ps, 236 pins over the slew limit, 1 over its capacitance limit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, functional mode
+     - top-e6
+     - top-e7
+   * - setup WNS, TNS
+     - -55.4 ps, -542.6 ps
+     - -29.0 ps, -130.7 ps
+   * - hold WNS, TNS
+     - -0.9 ps, -1.1 ps
+     - -15.5 ps, -63.3 ps (12 endpoints)
+   * - pins over the slew limit
+     - 236 (159 on ``tile_results``)
+     - 347 (4 on ``tile_results``, 302 on scan enable nets)
+   * - pins over their capacitance limit
+     - 1
+     - 0
+
+The resistance-aware routing did what it was for. The ECO's nets that both
+runs have kept their length (median ratio 1.00) and lost more than half their
+resistance (median 0.42 of top-e6's), and the SRAM write-data paths left the
+list of misses. The worst setup paths are now ``u_readout.g_row[3].selected_q``
+into ``foot_data_q`` (-29.0 ps) and the ``res_data`` outputs (-20.4 ps, from
+-50.4 ps); the readout's cells and wires on the first are the same in both
+runs, and why it lost slack was not traced. The second slew pass cleared the
+result nets.
+
+Two things got worse. Hold repair estimated the ECO's nets with the kit's
+average wire (32.3 ohm/um), while the router now put them on M6 and M7: the
+ECO's nets of 20 to 300 um by their pins have a median of 12.0 to 14.3 ohm
+per um of span, so their paths came out faster than repaired. The worst is
+``wgt_data[18]`` into ``u_kernel_store.staged_row[146]`` (-15.5 ps), both of
+whose nets ran on M2 to M6 in top-e6 and on M6 and M7 in top-e7. And 11 nets
+of the slew repair's scan enable buffers (27 to 34 loads each) were routed
+up to twice as long as in top-e6 (``net20714``, 105 um to 209 um), which
+put 302 scan enable pins over the slew limit. The cause of that detour was
+not traced.
+
+ECO with the hold repair on the upper layers' wire (run top-e8)
+----------------------------------------------------------------
+
+Run top-e8 repeats top-e7 with three changes in ``flow/top/eco.tcl``. Before
+each hold repair the ECO's nets (every net of a new, moved or resized cell) are
+estimated with 12.0 ohm/um and 0.160 fF/um, the fast side of what the router
+gave them in top-e7, and after it with the average wire again. The second slew
+pass's nets are estimated again on the average wire, which top-e7 left out.
+After extraction the stage counts the pins over their slew or capacitance
+limits. The stage runs at 12 threads, alone on the machine.
 
 Not run
 -------
 
-A sign-off run on top-e5. A new ECO on the findings of top-s2.
+A sign-off run on top-e5.
