@@ -372,6 +372,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 1 router marker
      - 1023 slew buffers, 745 hold buffers; 347 slew pins (OpenSTA, SS); flat spread 78.0 ps
      - :doc:`top_route`
+   * - top-e8
+     - ``wce_top``
+     - ECO on top-r3 as top-e7, with hold repaired on the upper layers' wire; final stage and GDS
+     - -26.5 extracted
+     - -96.1 extracted
+     - -6.0 extracted
+     - not run
+     - 0 router markers
+     - 1023 slew buffers, 777 hold buffers; 327 slew pins (OpenSTA, SS); flat spread 77.9 ps
+     - :doc:`top_route`
    * - tile-s1
      - ``wce_tile``
      - sign-off run on tile-r2's layout with the ``test=exact`` bench run

@@ -809,7 +809,11 @@ resistance (median 0.42 of top-e6's), and the SRAM write-data paths left the
 list of misses. The worst setup paths are now ``u_readout.g_row[3].selected_q``
 into ``foot_data_q`` (-29.0 ps) and the ``res_data`` outputs (-20.4 ps, from
 -50.4 ps); the readout's cells and wires on the first are the same in both
-runs, and why it lost slack was not traced. The second slew pass cleared the
+runs, and it went from +5.3 to -29.0 ps. Read path against path, the OR-AND
+gate ``_24555_`` drives 21.2 fF in top-e7 against 16.3 fF, with the same
+105 um of wire, and the slopes and delays behind it grow by 34 ps. The extra
+load is likely coupling to the wires of the new buffers around the readout;
+that was not traced further. The second slew pass cleared the
 result nets.
 
 Two things got worse. Hold repair estimated the ECO's nets with the kit's
@@ -832,9 +836,55 @@ estimated with 12.0 ohm/um and 0.160 fF/um, the fast side of what the router
 gave them in top-e7, and after it with the average wire again. The second slew
 pass's nets are estimated again on the average wire, which top-e7 left out.
 After extraction the stage counts the pins over their slew or capacitance
-limits. The stage runs at 12 threads, alone on the machine.
+limits. The stage runs at 12 threads, alone on the machine, and took 2 h 5 min
+with its final stage and GDS (top-e7: 2 h 43 min at 8 threads).
+
+Hold repair found 918 endpoints and put in 777 buffers (745 in top-e7). The
+router reached 0 markers in its tenth pass. ``8_eco.rpt``:
+
+.. code-block:: text
+
+   repair: 1923 cells added, 4016 nets routed again
+   router markers after the ECO: 0
+   after: WNS -26.5 ps, TNS -96.1 ps, hold WNS -6.0 ps (extracted, both corners)
+   after: 339 pins over their slew or capacitance limits (8_eco_after_electrical.rpt)
+   after: flat estimate            532.3 to 610.2 ps, spread 77.9 ps (limits 595 ps, 100 ps)
+
+Read in OpenSTA as top-e7 was (SS, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, functional mode
+     - top-e6
+     - top-e7
+     - top-e8
+   * - setup WNS, TNS
+     - -55.4 ps, -542.6 ps
+     - -29.0 ps, -130.7 ps
+     - -26.5 ps, -91.9 ps (7 endpoints)
+   * - hold WNS, TNS
+     - -0.9 ps, -1.1 ps
+     - -15.5 ps, -63.3 ps
+     - -6.5 ps, -12.0 ps (3 endpoints)
+   * - pins over the slew limit
+     - 236
+     - 347
+     - 327 (287 on 11 scan enable nets, 2 on ``tile_results``)
+   * - pins over their capacitance limit
+     - 1
+     - 0
+     - 2
+
+Hold on the ``wgt_data`` inputs is met. The three hold misses left are
+``act_data`` inputs into ``u_act_buffer.u_writer`` (worst ``main_word[125]``,
+-6.5 ps), whose input budget counts from the mean clock arrival. Setup misses
+at the readout's ``foot_data_q[122]`` (-26.5 ps) and at five ``res_data``
+outputs (worst -19.1 ps). The scan enable nets are routed as in top-e7 and
+hold most of the slew misses. No sign-off run was made on top-e8.
 
 Not run
 -------
 
-A sign-off run on top-e5.
+Sign-off runs on top-e5, top-e7 and top-e8, and the flat timing and scan shift
+of top-e7 and top-e8.

@@ -18,14 +18,16 @@ top-e6) leaves two checks open: `slack` (setup -55.4 ps at 19 endpoints into
 the SRAMs' write data and -51.2 ps at 8 `res_data` outputs; hold is met) and
 `electrical` (236 pins over the slew limit at SS). Routing, DRC and LVS are
 clean, and every other check passes. `signoff/pending` lists each open item
-with its figure.
+with its figure. The ECO now routes its nets by resistance and repairs hold
+on the wire that this gives them (run top-e8, setup -26.5 ps and hold
+-6.0 ps extracted); that layout has had no sign-off run yet.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
-| core clock, top | as above | sign-off on top-e6: setup -55.4 ps (19 endpoints, 333.5 ps in all) and -51.2 ps at 8 outputs, hold +0.6 ps; not met (top-s1 on top-e3: -57.4 ps, hold -6.9 ps) | top-s2, top-s1 |
+| core clock, top | as above | sign-off on top-e6: setup -55.4 ps (19 endpoints, 333.5 ps in all) and -51.2 ps at 8 outputs, hold +0.6 ps; not met (top-s1 on top-e3: -57.4 ps, hold -6.9 ps). ECO top-e8, extracted and not signed off: setup -26.5 ps, hold -6.0 ps | top-s2, top-s1, top-e8 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -135,10 +137,22 @@ writes its database and reports under `build/`.
   slew and capacitance first: on top-e6 (run top-s2) routing, DRC and LVS are
   clean and 236 slew pins remain, on long routed nets.
 - Setup on top-e6 misses by 55.4 ps into the SRAMs' write data and by 51.2 ps
-  at the `res_data` outputs. Both end in long wires behind the ECO's slew
-  buffers, which the routed top makes slower than the ECO's placement
-  estimate (+30 ps). Why the routed long wires are slower (their layers or
-  their resistance) is not yet traced.
+  at the `res_data` outputs, both at the end of long wires behind the ECO's
+  slew buffers. The ECO routed its own nets globally without the resistance
+  awareness of the routing stage: its nets of 100 to 300 um ran 1.41 times
+  their span, 30 % on M2, at 49 ohm per um of span against 28 for the
+  stage's. And 159 of the 236 slew pins are on the tiles' result nets, which
+  run through the channels between the tiles on M2 and M3 and which the slew
+  repair left because its own estimate of them passed. Run top-e7 routes the
+  ECO's nets by resistance and buffers those nets in a second pass: setup
+  -29.0 ps, the SRAM paths met and 4 result-net slew pins left, but hold
+  -14.9 ps, because its nets went to M6 and M7 and came out faster than the
+  hold repair's estimate, and 302 scan enable pins over the slew limit on 11
+  nets that the router took up to twice as far. Run top-e8 repairs hold on
+  the upper layers' wire: setup -26.5 ps at 7 endpoints (the readout and
+  `res_data` outputs), hold -6.5 ps at 3 `act_data` inputs, and 327 slew
+  pins, 287 of them on the scan enable nets, read in OpenSTA at SS. No
+  sign-off run has been made on top-e7 or top-e8.
 - The input and output budgets count from the mean clock arrival, and the 5 %
   derates on about 550 ps of insertion separate the launch and capture clocks
   of a port path by up to about 100 ps, which leaves a narrow window for the
@@ -146,12 +160,19 @@ writes its database and reports under `build/`.
 - The clock insertion limit of 595 ps is missed by 16.2 ps on the extracted
   top (top-e3, top registers up to 611.2 ps), and the tile pins come up to
   411.2 ps against 380: the tile's own insertion of 141 to 199 ps leaves the
-  top under 400 ps to its registers. Sign-off's `clocks` check passes.
+  top under 400 ps to its registers. Sign-off's `clocks` check passes. A tree
+  built by the project's own script (`flow/tile/cts_own_tree.tcl`, trial
+  tile-c26, not yet in the flow) brings the tile's latest flop from 222.9 to
+  183.1 ps from the pin on placement estimates, with 37.1 ps of skew
+  (`runs/tile_clock.rst`). It has not been routed, and the tile and the top
+  would both be built again to use it.
 - `make signoff` from a clean checkout has not been run through the top.
 - The project's flat timing on top-e6's routed views (run flat-e6) fails:
   setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
   SS and -4.6 ps at FF in shift mode on `act_data` inputs (which sign-off,
-  with the tiles' views, passes), and the clock reaches the registers up to
+  with the tiles' views, passes by +0.6 ps: the flat session counts the
+  budget from another register near the mean clock arrival, 10.2 ps
+  earlier), and the clock reaches the registers up to
   632.1 ps at SS against 595 ps (skew 95.0 ps). The stall has +67.3 ps of
   setup and +144.8 ps of hold into the tiles at worst (`runs/stall_slack.rst`).
 - The scan shift simulation passes on the routed netlists of top-e6 and the
