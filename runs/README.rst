@@ -412,6 +412,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - open: slack, electrical (236 slew pins); IR drop 1.12 %, 259.7 mW
      - :doc:`top_route`
+   * - flat-e8
+     - both
+     - flat timing on top-e8's final views with the tile's
+     - -32.2 flat
+     - -66.5 flat
+     - +3.3 SS, +4.7 FF; shift -16.3 SS, -7.3 FF
+     - not run
+     - not run
+     - flat insertion 633.9 ps, skew 96.8 ps; stall +72.2 ps; scan shift not run
+     - :doc:`top_route`
    * - flat-e6
      - both
      - flat timing and scan shift on top-e6's final views with the tile's

@@ -883,8 +883,27 @@ at the readout's ``foot_data_q[122]`` (-26.5 ps) and at five ``res_data``
 outputs (worst -19.1 ps). The scan enable nets are routed as in top-e7 and
 hold most of the slew misses. No sign-off run was made on top-e8.
 
+The flat timing script ran on top-e8's final views as run flat-e8
+(``FLAT_RUN=top-e8``, its own output folder, 19 min):
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS  insertion       skew  stall set stall hold    time
+   func   SS          -32.2        -66.5        3.3          0.0      633.9       96.8       72.2      219.6    595s
+   func   FF          127.9          0.0        4.7          0.0      414.3       92.7      445.7      110.8    624s
+   shift  SS         5432.0          0.0      -16.3       -177.3      633.9       96.8          -          -    477s
+   shift  FF         5602.3          0.0       -7.3        -26.6      414.3       92.7          -          -    488s
+   FLAT TIMING FAIL
+
+Functional hold is met flat at both corners. The worst flat setup path is
+``scan_in[30]`` into a flop of ``u_tile_33`` (-32.2 ps), which sign-off, with
+the tile's views, does not see, and the worst shift hold is ``act_data[93]``
+into ``main_word[125]`` (-16.3 ps), the input that also misses at the top.
+``runs/stall_slack.rst`` was not rewritten from this run, so it still gives
+top-e6's figures.
+
 Not run
 -------
 
-Sign-off runs on top-e5, top-e7 and top-e8, and the flat timing and scan shift
-of top-e7 and top-e8.
+Sign-off runs on top-e5, top-e7 and top-e8, the flat timing of top-e7, and the
+scan shift simulation of top-e7 and top-e8.
