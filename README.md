@@ -174,7 +174,10 @@ writes its database and reports under `build/`.
   budget from another register near the mean clock arrival, 10.2 ps
   earlier), and the clock reaches the registers up to
   632.1 ps at SS against 595 ps (skew 95.0 ps). The stall has +67.3 ps of
-  setup and +144.8 ps of hold into the tiles at worst (`runs/stall_slack.rst`).
+  setup and +144.8 ps of hold into the tiles at worst (`runs/stall_slack.rst`). On top-e8 (run
+  flat-e8) functional hold is met flat, setup misses by 32.2 ps on a scan
+  input into a tile, shift hold by 16.3 ps on `act_data`, and the clock
+  reaches 633.9 ps.
 - The scan shift simulation passes on the routed netlists of top-e6 and the
   tile (33 and 2 chains, run flat-e6), once the script left the routed top's
   five million unconnected fill and tap cells out of the Verilator compile.
