@@ -83,7 +83,7 @@ STAMP_top_final := flow/top/final.tcl flow/top/names.tcl flow/top/clock.tcl $(TO
 top-cts: $(TOP)/6_cts.odb
 top-groute: $(TOP)/7_groute.odb
 top-route: $(TOP)/8_route.odb
-top-eco: $(TOP)/8_eco.odb
+top-eco: $(TOP)/8_eco_2.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 
@@ -102,7 +102,14 @@ $(TOP)/8_eco.odb: TOP_THREADS := 12
 $(TOP)/8_eco.odb: $(TOP)/8_route.odb $(BUILD)/stamps/top_eco.sum
 	$(call top_stage,8_eco,eco)
 
-$(TOP)/final.odb: $(TOP)/8_eco.odb $(BUILD)/stamps/top_final.sum
+# A second round repairs what the first round's routing left, on its extraction (see the
+# ECO's script). A round with nothing to repair passes its database on as it is.
+$(TOP)/8_eco_2.odb: TOP_THREADS := 12
+$(TOP)/8_eco_2.odb: export ECO_ROUND := 2
+$(TOP)/8_eco_2.odb: $(TOP)/8_eco.odb $(BUILD)/stamps/top_eco.sum
+	$(call top_stage,8_eco_2,eco)
+
+$(TOP)/final.odb: $(TOP)/8_eco_2.odb $(BUILD)/stamps/top_final.sum
 	$(call top_stage,9_final,final)
 	TOP=$(TOP) TILE=$(TILE) IMAGE_STAGE=final python3 flow/top/image.py
 

@@ -301,18 +301,29 @@ proc eco_figures {} {
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-eco_open $build/8_route.odb
+# Round of the ECO. The first starts from the routed top; each later round starts from the
+# round before, reads that round's extraction, and repairs what its routing left. On run top-e8
+# the first round's routing left 287 pins over the slew limit on 11 scan enable nets of its own
+# slew buffers (20 to 35 scan enable pins over 15 to 120 um, 135 to 226 um of wire, mostly on M2
+# and M3), which the repair's estimate had passed, and setup and hold misses at 10 endpoints;
+# a second round times those nets on their extraction.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_name [expr {$eco_round == 1 ? "8_eco" : "8_eco_$eco_round"}]
+set eco_source [expr {$eco_round == 1 ? "8_route" : ($eco_round == 2 ? "8_eco" : "8_eco_[expr {$eco_round - 1}]")}]
+
+eco_open $build/$eco_source.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
-eco_extract 8_eco_before
+eco_extract ${eco_name}_before
 lassign [eco_figures] worst total hold
-set report [open $build/reports/8_eco.rpt w]
+set report [open $build/reports/$eco_name.rpt w]
+puts $report "round $eco_round, from $eco_source.odb"
 puts $report "nets renamed apart from their drivers: $::renamed"
 puts $report [format "before: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
-report_stage_timing $build/reports/8_eco_before_timing.rpt
-report_flat_insertion $build/reports/8_eco_before_flat_clock.rpt
-puts $report "before: [exec tail -1 $build/reports/8_eco_before_flat_clock.rpt]"
+report_stage_timing $build/reports/${eco_name}_before_timing.rpt
+report_flat_insertion $build/reports/${eco_name}_before_flat_clock.rpt
+puts $report "before: [exec tail -1 $build/reports/${eco_name}_before_flat_clock.rpt]"
 
 # Remember every cell's place and master, so that the touched nets can be found. Pin swaps
 # and buffer removal are left out of the repair, because they change nets without moving
@@ -322,9 +333,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+# A later round starts with every net wired, so the design counts as routed and the repair would
+# leave the placement estimates (see FLW 70 below). Every signal wire comes off before detailed
+# routing in any case, so here it comes off first; the extraction above has been read.
+if {$eco_round > 1} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts $report "round $eco_round: wires taken off before the repair: $unwired nets"
+}
 lassign [remove_unloaded_buffers] unloaded fed
 puts $report "unloaded buffers removed: $unloaded"
-set balanced [eco_balance_tiles $build/reports/8_eco_balance.rpt]
+set balanced [eco_balance_tiles $build/reports/${eco_name}_balance.rpt]
 puts $report "tile clock balance: $balanced delay buffers"
 # The delay buffers' nets take their cells' names, as the trunk's do
 puts $report "nets renamed apart from the delay buffers: [rename_instance_named_nets]"
@@ -337,7 +363,7 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   # it is, and the final stage renames its nets
   puts $report "no repair: setup and hold are met"
   global_route -end_incremental
-  file copy -force $build/8_route.odb $build/8_eco.odb
+  file copy -force $build/$eco_source.odb $build/$eco_name.odb
 } else {
   # Repair slew and capacitance first. Sign-off on top-e3 found 1020 pins over the 320 ps slew
   # limit at SS (worst 524 ps) and 7 over their capacitance limits, since the ECO had repaired
@@ -349,7 +375,7 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   if {[$block designIsRouted 0]} {
     utl::error FLW 70 "ECO: the design counts as routed before repair; the repair would leave the placement estimates"
   }
-  set estimated [eco_estimate_over_extraction $build/8_eco_before.spef $before $fed]
+  set estimated [eco_estimate_over_extraction $build/${eco_name}_before.spef $before $fed]
   lassign [eco_figures] worst total hold
   puts $report [format "placement estimate under the extraction, %d changed nets estimated: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
     $estimated $worst $total $hold]
@@ -431,24 +457,24 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   }
   puts $report "wires taken off for detailed routing: $rerouted nets"
   global_connect
-  require_legal $build/reports/8_eco_legal.rpt
+  require_legal $build/reports/${eco_name}_legal.rpt
   require_supply_pins
-  detailed_route -output_drc $build/reports/8_eco_drc.rpt -or_seed 42 -verbose 1 \
+  detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -or_seed 42 -verbose 1 \
     -droute_end_iter $eco_route_passes
   set markers [detailed_route_num_drvs]
   puts $report "router markers after the ECO: $markers"
   # Write the database before extraction, which drops the router's patches. The top-e3 layout
   # was written after it with no patch, and sign-off found 30,191 M2 minimum-area markers.
-  write_db $build/8_eco.odb
-  eco_extract 8_eco_after
+  write_db $build/$eco_name.odb
+  eco_extract ${eco_name}_after
   lassign [eco_figures] worst total hold
   puts $report [format "after: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
-  report_stage_timing $build/reports/8_eco_after_timing.rpt
-  report_check_types -max_slew -max_capacitance -violators > $build/reports/8_eco_after_electrical.rpt
-  set over [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/reports/8_eco_after_electrical.rpt]]]
-  puts $report "after: $over pins over their slew or capacitance limits (8_eco_after_electrical.rpt)"
-  report_flat_insertion $build/reports/8_eco_after_flat_clock.rpt
-  puts $report "after: [exec tail -1 $build/reports/8_eco_after_flat_clock.rpt]"
+  report_stage_timing $build/reports/${eco_name}_after_timing.rpt
+  report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_name}_after_electrical.rpt
+  set over [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/reports/${eco_name}_after_electrical.rpt]]]
+  puts $report "after: $over pins over their slew or capacitance limits (${eco_name}_after_electrical.rpt)"
+  report_flat_insertion $build/reports/${eco_name}_after_flat_clock.rpt
+  puts $report "after: [exec tail -1 $build/reports/${eco_name}_after_flat_clock.rpt]"
 }
 close $report
-puts [exec cat $build/reports/8_eco.rpt]
+puts [exec cat $build/reports/$eco_name.rpt]

@@ -5,7 +5,8 @@ source flow/top/settings.tcl
 source flow/top/clock.tcl
 source flow/top/names.tcl
 
-read_db $build/8_eco.odb
+# The ECO's last round
+read_db $build/8_eco_2.odb
 # No net may share a cell's name in the netlists and the SPEF that this stage writes
 set renamed [rename_instance_named_nets]
 puts "nets renamed apart from cells: $renamed"
