@@ -441,7 +441,12 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   # span, against 1.07, 11 % and 28 ohm/um for the stage's nets of that length. The worst
   # setup path of run top-s2 ends in one of them: wire20730 to place10987, 120 um apart, took
   # 249 um of wire, 140 um of it on M2.
-  global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets
+  # The incremental router's usage holds only the nets that it routes again (0.15 % of the
+  # capacity in its final congestion table), and the detailed router below routes every net
+  # afresh, so an overflow here is left to the detailed router. In the second round of run
+  # top-e9, 496 nets left 1 overflow on M4 and the router stopped with GRT-0232.
+  global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets \
+    -allow_congestion
   # Route every net again in detail on the new guides. With the untouched nets' wires kept, the
   # router's track assignment took all 335,000 wires again, as in the routing stage, and its
   # first pass had 2.1 million markers at 80 % (run top-e1, stopped there). With every wire
