@@ -39,7 +39,9 @@ proc make_clock_net {name} {
   return $net
 }
 
-# Create a clock buffer at (x, y) in dbu between two nets
+# Create a clock buffer at (x, y) in dbu between two nets. Callers name the buffers apart from
+# their nets: with hubs, roots and branches named as their nets, sign-off read the routed tile's
+# SPEF with no parasitics on those 29 nets (trial tile-c26, routed).
 proc make_clock_buffer {name master x y in_net out_net} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -140,7 +142,13 @@ foreach iterm $gate_pins {
   set gate [$iterm getInst]
   set gated_net [[$gate findITerm GCLK] getNet]
   set flops [lmap pin [$gated_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  # A gate of more flops than 8 wide leaves hold gets a leaf for every 28 flops. With at most 8
+  # leaves a gate, three leaves of more than 32 flops each left 63 clock pins at 60 to 90 ps of
+  # slope at TT on the routed tile (trial tile-c26 routed), over sign-off's 60 ps.
   set count [expr {min($gate_leaves, int(ceil(double([llength $flops]) / $leaf_flops)))}]
+  if {[llength $flops] > $count * $wide_leaf_flops} {
+    set count [expr {int(ceil(double([llength $flops]) / $leaf_flops))}]
+  }
   set buffer [expr {[llength $flops] > $count * $wide_leaf_flops ? $wide_leaf_buffer : $leaf_buffer}]
   set master $small_gate
   set loads $flops
@@ -219,7 +227,7 @@ foreach group [concat [lmap iterm $lone_pins {list $iterm}] [group_gates $shared
     }
   }
   set net [make_clock_net clk_hub_$index]
-  set hub [make_clock_buffer clk_hub_$index $hub_buffer $x $y NULL $net]
+  set hub [make_clock_buffer clkbuf_hub_$index $hub_buffer $x $y NULL $net]
   dict lappend regions $region [$hub findITerm A]
   foreach iterm $group {
     $iterm connect $net
@@ -235,7 +243,7 @@ set index 0
 foreach group [group_gates $small_pins $small_branch_load $small_branch_span] {
   lassign [centroid $group] x y
   set net [make_clock_net clk_small_$index]
-  set branch [make_clock_buffer clk_small_$index $small_branch_buffer $x $y $small_net $net]
+  set branch [make_clock_buffer clkbuf_small_$index $small_branch_buffer $x $y $small_net $net]
   lappend small_loads [$branch findITerm A]
   foreach iterm $group {
     $iterm connect $net
@@ -243,7 +251,7 @@ foreach group [group_gates $small_pins $small_branch_load $small_branch_span] {
   incr index
 }
 lassign [centroid $small_loads] x y
-set trunk [make_clock_buffer clk_small $small_trunk_buffer $x $y NULL $small_net]
+set trunk [make_clock_buffer clkbuf_small $small_trunk_buffer $x $y NULL $small_net]
 dict lappend regions east [$trunk findITerm A]
 puts [format "small gates: %d on %d branches, trunk at %.1f %.1f um" [llength $small_pins] [llength $small_loads] [expr {$x / $dbu}] [expr {$y / $dbu}]]
 
@@ -253,7 +261,7 @@ set offset 0
 dict for {region loads} $regions {
   if {![llength $loads]} continue
   set net [make_clock_net clk_root_$region]
-  make_clock_buffer clk_root_$region $root_buffer [expr {[$pin_box xMin] - 4.0 * $dbu}] [expr {[$pin_box yMin] + $offset * $dbu}] $port_net $net
+  make_clock_buffer clkbuf_root_$region $root_buffer [expr {[$pin_box xMin] - 4.0 * $dbu}] [expr {[$pin_box yMin] + $offset * $dbu}] $port_net $net
   foreach iterm $loads {
     $iterm connect $net
   }
