@@ -272,6 +272,72 @@ The stage's reports of c26 also give:
 
 The script, run twice, gave the same figures.
 
-Not checked: detailed routing, extraction and the routed views of any trial,
-the flat insertion with the top, sign-off, the shift mode, and equivalence on
-a netlist with the ICGx8DC to ICGx2 gates. Each figure is from one run.
+Not checked on trials c7 to c26: detailed routing, extraction and the routed
+views, the flat insertion with the top, sign-off, the shift mode, and
+equivalence on a netlist with the ICGx8DC to ICGx2 gates. Each figure is from
+one run.
+
+Routed trials of the own tree (tile-c26r, tile-c26n, tile-c28)
+--------------------------------------------------------------
+
+Each trial ran ``flow/tile/cts_own_tree.tcl`` as the tile's clock tree stage,
+and the flow's own global routing, detailed routing (8 threads), final stage
+and abstract views after it, in a build folder of its own from the flow's
+placed tile (``5_place.odb``). Sign-off's timing group (``signoff run
+signoff/wce_tile.toml --only timing``, its own output folder) read each
+routed tile. The tile's flow still builds the stock tree, and the top has not
+been built on any of these tiles.
+
+- tile-c26r, the c26 script as it stood: sign-off's ``parasitics`` failed on
+  29 nets with no parasitics (``clk_small_5``, ``clk_hub_14``, ...), the
+  hubs, roots and branches, which the script named as their buffers. The
+  stage's own figures (insertion 121.6 to 178.2 ps) timed those nets with no
+  wire and are not counted.
+- tile-c26n, buffers named apart from their nets (``clkbuf_hub_14`` on
+  ``clk_hub_14``): parasitics and slack pass (setup +23.0 ps, hold +2.2 ps);
+  ``clocks`` fails on 63 clock pins over the 60 ps slope limit at TT (worst
+  90.3 ps at ``u_input_transform/partial[2][18]``), all behind three BUFx16f
+  leaves of gates with more flops than 8 leaves of 32 hold
+  (``u_input_transform`` partial and shift gates, ``u_multiply`` product
+  gate); ``electrical`` fails on 5 data pins at FF (worst 329.2 ps against
+  320 at ``u_input_transform/_07243_/A``).
+- tile-c28, as c26n, and a gate whose flops overfill 8 leaves of 32 gets a
+  leaf for every 28 flops: sign-off's timing group passes (electrical,
+  parasitics, corners, slack, exceptions, clocks, constrained, sdc).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-r2 (the flow's tree, signed off as tile-s1)
+     - tile-c28
+   * - clock tree stage: hold buffers, leaf buffers
+     - 2,162 (``6_cts.log`` of the build that tile-s1 signed off), stock tree
+     - 2,521, 161
+   * - clock tree stage: WNS after its repair (placement estimates)
+     - +9.9 ps
+     - -14.3 ps
+   * - global route: WNS, insertion from the port
+     - +7.8 ps, 200.0 to 254.3 ps
+     - +8.8 ps, 169.7 to 214.7 ps
+   * - final stage (extracted): WNS, hold WNS
+     - +34.0 ps, +7.9 ps
+     - +9.6 ps, +8.1 ps
+   * - final stage: insertion from the port
+     - 178.5 to 228.3 ps
+     - 152.0 to 193.8 ps
+   * - slow view: clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - 141.2 to 199.0 ps
+     - 111.1 to 160.1 ps
+   * - detailed routing
+     - 27 min, 12.8 GB
+     - 12 min 25 s, 6.1 GB peak, 0 markers
+   * - sign-off's setup and hold
+     - +34.0 ps, +7.9 ps (tile-s1)
+     - +9.6 ps, +8.1 ps (timing group only)
+
+The slow view's longest clock tree path, which the top's clock tree balances
+against, is 160.1 ps, inside the plan's 165 ps, against 199.0 ps for the
+flow's tree. Setup margin falls from +34.0 to +9.6 ps. Not run on tile-c28:
+sign-off's other groups (function, logic, layout, decks), the flat timing with
+a top, and the top itself.

@@ -332,22 +332,32 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-global_route -start_incremental
-# A later round starts with every net wired, so the design counts as routed and the repair would
-# leave the placement estimates (see FLW 70 below). Every signal wire comes off before detailed
-# routing in any case, so here it comes off first; the extraction above has been read.
-if {$eco_round > 1} {
-  set unwired 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
+# Route every net globally, as the global routing stage does, before the incremental session.
+# A session that reads a routed database starts the incremental router with no usage: in the
+# second round of run top-e9 its final congestion table held only the 496 nets that it routed
+# again (0.15 % of the capacity), so it laid their guides through full regions, and the
+# detailed router took them round: the readout's res_data[56] register drove 109.3 um of wire
+# on M6 and M7 to loads 22.8 um away (28.4 um in top-e8), and setup read -41.2 ps where the
+# repair had ended at +30.3 ps. The scan enable nets of the slew repair's buffers, 135 to 341 um
+# of wire over 20 to 60 um of span in top-e8 and top-e9, are likely the same effect. The global
+# router skips nets that have wires, so every signal wire comes off first; the detailed router
+# routes every net afresh in any case, and the extraction above has been read. Taking the wires
+# off also keeps the design from counting as routed (see FLW 70 below). On top-e9's layout this
+# routing took 21 min 41 s at 4 threads and ended with no overflow at 9.1 % usage.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
   }
-  puts $report "round $eco_round: wires taken off before the repair: $unwired nets"
 }
+puts $report "wires taken off before global routing: $unwired nets"
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -resistance_aware -critical_nets_percentage $eco_critical_nets \
+  -congestion_report_file $build/reports/${eco_name}_congestion.rpt
+global_route -start_incremental
 lassign [remove_unloaded_buffers] unloaded fed
 puts $report "unloaded buffers removed: $unloaded"
 set balanced [eco_balance_tiles $build/reports/${eco_name}_balance.rpt]
@@ -441,10 +451,9 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
   # span, against 1.07, 11 % and 28 ohm/um for the stage's nets of that length. The worst
   # setup path of run top-s2 ends in one of them: wire20730 to place10987, 120 um apart, took
   # 249 um of wire, 140 um of it on M2.
-  # The incremental router's usage holds only the nets that it routes again (0.15 % of the
-  # capacity in its final congestion table), and the detailed router below routes every net
-  # afresh, so an overflow here is left to the detailed router. In the second round of run
-  # top-e9, 496 nets left 1 overflow on M4 and the router stopped with GRT-0232.
+  # An overflow here is left to the detailed router, which routes every net afresh. In the
+  # second round of run top-e9, whose incremental router held no other net's usage, 496 nets
+  # left 1 overflow on M4 and the router stopped with GRT-0232.
   global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets \
     -allow_congestion
   # Route every net again in detail on the new guides. With the untouched nets' wires kept, the
