@@ -156,9 +156,11 @@ Own tree builder (trials tile-c7 to tile-c27)
 These trials ran changed copies of the clock tree stage on the same placed
 tile, each with the stage's setup and hold repair, 4 threads and placement
 estimates. Trial c6 was run again as the reference (2,162 hold buffers in that
-run). The tree of the best trial, c26, is in ``flow/tile/cts_own_tree.tcl``,
-which the flow does not yet use. It builds the whole tree in the script, with
-no delay buffer and without the tree builder:
+run). The tree of the best trial, c26, was kept as
+``flow/tile/cts_own_tree.tcl`` outside the flow; with the two changes of
+tile-c28 (below) it is now the tile's clock tree stage, ``flow/tile/cts.tcl``.
+It builds the whole tree in the script, with no delay buffer and without the
+tree builder:
 
 .. list-table::
    :header-rows: 1
@@ -280,13 +282,12 @@ one run.
 Routed trials of the own tree (tile-c26r, tile-c26n, tile-c28)
 --------------------------------------------------------------
 
-Each trial ran ``flow/tile/cts_own_tree.tcl`` as the tile's clock tree stage,
+Each trial ran the own tree's script (then ``flow/tile/cts_own_tree.tcl``) as the tile's clock tree stage,
 and the flow's own global routing, detailed routing (8 threads), final stage
 and abstract views after it, in a build folder of its own from the flow's
 placed tile (``5_place.odb``). Sign-off's timing group (``signoff run
 signoff/wce_tile.toml --only timing``, its own output folder) read each
-routed tile. The tile's flow still builds the stock tree, and the top has not
-been built on any of these tiles.
+routed tile. The top has not been built on any of these tiles.
 
 - tile-c26r, the c26 script as it stood: sign-off's ``parasitics`` failed on
   29 nets with no parasitics (``clk_small_5``, ``clk_hub_14``, ...), the
@@ -338,6 +339,18 @@ been built on any of these tiles.
 
 The slow view's longest clock tree path, which the top's clock tree balances
 against, is 160.1 ps, inside the plan's 165 ps, against 199.0 ps for the
-flow's tree. Setup margin falls from +34.0 to +9.6 ps. Not run on tile-c28:
-sign-off's other groups (function, logic, layout, decks), the flat timing with
-a top, and the top itself.
+stock tree. Setup margin falls from +34.0 to +9.6 ps.
+
+Sign-off on tile-c28 ran in three parts, each with its own output folder. A
+whole run (``-j 4``, beside the top's ECO) passed 19 checks, among them
+placement, structure, design, lvs, electrical, slack, clocks, grid, crossings,
+bench, rtl, coverage, drc and mutants; ``size``, ``equiv`` and ``gatesim``
+stopped because the trial's build folder held no synthesis netlist, and
+``routing``, ``power`` and ``ir`` because their tools were killed for memory
+(signal 9). ``record`` failed, as the figures differ from the recorded run's
+(setup +9.6 ps against +34.0). With the netlist copied from the flow's build
+folder, a run of those six checks (``-j 2``) passed them all: routing clean,
+power 10.02 mW (tile-s1: 10.35 mW), gate-level simulation 24 of 24.
+
+From this record on, the tile's flow builds this tree (``flow/tile/cts.tcl``).
+Not run on tile-c28: the flat timing with a top, and the top itself.

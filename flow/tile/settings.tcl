@@ -27,13 +27,7 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
 
-# Clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L}
-set clock_sink_buffer BUFx12f_ASAP7_75t_L
-set clock_gate_cell ICGx4_ASAP7_75t_L
-set clock_cluster_size 30
-set clock_cluster_diameter 40
+# Clock tree: the stage's script (flow/tile/cts.tcl) holds its own cells and sizes
 set insertion_limit 165
 set setup_margin 10
 set hold_margin 12

@@ -160,12 +160,14 @@ writes its database and reports under `build/`.
 - The clock insertion limit of 595 ps is missed by 16.2 ps on the extracted
   top (top-e3, top registers up to 611.2 ps), and the tile pins come up to
   411.2 ps against 380: the tile's own insertion of 141 to 199 ps leaves the
-  top under 400 ps to its registers. Sign-off's `clocks` check passes. A tree
-  built by the project's own script (`flow/tile/cts_own_tree.tcl`, trial
-  tile-c26, not yet in the flow) brings the tile's latest flop from 222.9 to
-  183.1 ps from the pin on placement estimates, with 37.1 ps of skew
-  (`runs/tile_clock.rst`). It has not been routed, and the tile and the top
-  would both be built again to use it.
+  top under 400 ps to its registers. Sign-off's `clocks` check passes. The
+  tile's clock tree stage now builds the project's own tree
+  (`flow/tile/cts.tcl`): routed as trial tile-c28, the tile's slow view gives
+  clock tree paths of 111.1 to 160.1 ps against 141.2 to 199.0 ps, inside the
+  plan's 165 ps, with setup +9.6 ps and hold +8.1 ps, and each of sign-off's
+  checks passed on it across three partial runs (`runs/tile_clock.rst`). The
+  top has not yet been built on that tile, so every top figure here is from
+  the stock tree's tile (tile-r2).
 - `make signoff` from a clean checkout has not been run through the top.
 - The project's flat timing on top-e6's routed views (run flat-e6) fails:
   setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
