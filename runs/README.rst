@@ -150,6 +150,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - 5,700 um2 with taps, 65.3 %
      - :doc:`tile_clock`
+   * - tile-c28
+     - ``wce_tile``
+     - the project's own clock tree, routed to abstract views in a build folder of its own (not the flow's tree)
+     - +9.6 extracted
+     - 0.0
+     - +8.1 extracted, 2,521 buffers
+     - not run
+     - 0 router markers
+     - sign-off's timing group passes; slow view's clock tree paths 111.1 to 160.1 ps
+     - :doc:`tile_clock`
    * - tile-r1
      - ``wce_tile``
      - GDS, sign-off run
@@ -382,6 +392,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers
      - 1023 slew buffers, 777 hold buffers; 327 slew pins (OpenSTA, SS); flat spread 77.9 ps
      - :doc:`top_route`
+   * - top-e9
+     - ``wce_top``
+     - second ECO round on top-e8's layout; final stage and GDS
+     - -41.2 extracted
+     - -60.8 extracted
+     - +3.3 extracted
+     - not run
+     - 0 router markers
+     - 139 slew buffers, 133 hold buffers; 289 pins over slew or capacitance limits (ECO's count); rerouted nets detoured
+     - :doc:`top_route`
    * - tile-s1
      - ``wce_tile``
      - sign-off run on tile-r2's layout with the ``test=exact`` bench run
@@ -411,6 +431,26 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0
      - none judged; routing and lvs clean
      - open: slack, electrical (236 slew pins); IR drop 1.12 %, 259.7 mW
+     - :doc:`top_route`
+   * - top-s3
+     - ``wce_top``
+     - sign-off run on top-e9's layout (2 h 4 min)
+     - -40.0 (2 outputs)
+     - -58.4
+     - +4.1
+     - 0
+     - none judged; routing and lvs clean
+     - SIGNOFF OPEN: slack (output setup), electrical (283 slew pins); IR drop 1.12 %, 259.7 mW
+     - :doc:`top_route`
+   * - flat-e9
+     - both
+     - flat timing on top-e9's final views with the tile's (stock-tree tile)
+     - -32.5 flat
+     - -62.2 flat
+     - +14.1 SS, +7.9 FF; shift -6.4 SS, -0.2 FF
+     - not run
+     - not run
+     - flat insertion 633.3 ps, skew 96.2 ps; stall +71.9 ps setup, +110.9 ps hold; writes runs/stall_slack.rst
      - :doc:`top_route`
    * - flat-e8
      - both

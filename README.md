@@ -7,27 +7,31 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Routed top level, the metal layers of run top-e6's GDS](runs/top_final.png)
+![Routed top level, the metal layers of run top-e9's GDS](runs/top_final.png)
 
 The design is not signed off. The tile (`wce_tile`) passes every check of a
 whole sign-off run (run tile-s1, with the bench as it now stands). The top
 (`wce_top`) is built on that tile's views with a clock trunk of the project's
-own, routed in detail and repaired by an ECO on the extracted top (run
-top-e6, no router marker). Its last whole sign-off run (run top-s2, on
-top-e6) leaves two checks open: `slack` (setup -55.4 ps at 19 endpoints into
-the SRAMs' write data and -51.2 ps at 8 `res_data` outputs; hold is met) and
-`electrical` (236 pins over the slew limit at SS). Routing, DRC and LVS are
-clean, and every other check passes. `signoff/pending` lists each open item
-with its figure. The ECO now routes its nets by resistance and repairs hold
-on the wire that this gives them (run top-e8, setup -26.5 ps and hold
--6.0 ps extracted); that layout has had no sign-off run yet.
+own, routed in detail and repaired by two rounds of an ECO on the extracted
+top (runs top-e8 and top-e9, no router marker). Its last whole sign-off run
+(run top-s3, on top-e9) leaves two checks open: `slack` (output setup
+-40.0 ps at 2 of 197 `res_data` outputs; every other setup and hold item
+passes, hold +4.1 ps) and `electrical` (283 pins over the slew limit at SS,
+nearly all on 10 scan enable nets: 282 of the ECO's own count of 289). Routing, DRC, LVS, IR drop and every
+other check pass. `signoff/pending` lists each open item with its figure.
+Both open items sit on nets that the ECO's second round routed again and the
+detailed router took round; the ECO now routes every net globally before its
+incremental routing, which has not yet run as a whole. The tile's flow now
+builds the project's own clock tree (trial tile-c28: the tile's clock tree
+paths 111.1 to 160.1 ps against 141.2 to 199.0), and the top has not yet
+been built on that tile.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off | tile-r2 |
-| core clock, top | as above | sign-off on top-e6: setup -55.4 ps (19 endpoints, 333.5 ps in all) and -51.2 ps at 8 outputs, hold +0.6 ps; not met (top-s1 on top-e3: -57.4 ps, hold -6.9 ps). ECO top-e8, extracted and not signed off: setup -26.5 ps, hold -6.0 ps | top-s2, top-s1, top-e8 |
+| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off (stock clock tree); with the flow's own tree now: +9.6 ps, +8.1 ps, sign-off's checks in three partial runs | tile-r2, tile-c28 |
+| core clock, top | as above | sign-off on top-e9 (two ECO rounds): output setup -40.0 ps at 2 of 197 `res_data` outputs, every other setup item met, hold +4.1 ps; not met (top-s2 on top-e6: -55.4 ps at 19 endpoints and -51.2 ps at 8 outputs) | top-s3, top-s2 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -35,11 +39,11 @@ on the wire that this gives them (run top-e8, setup -26.5 ps and hold
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own 141.2 to 199.0 ps at SS from its view (plan: 165 ps); on top-e3, extracted: tile pins 390.9 to 411.2 ps, top registers 537.4 to 611.2 ps, the ECO's flat estimate 532.0 to 611.2 ps; the flat timing script, through the tiles' own trees, on top-e6: 537.1 to 632.1 ps at SS, not met; sign-off's clock arrival figure 540.4 ps at SS | tile-r2, top-e3, flat-e6, top-s2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 95.0 ps at SS and 92.0 ps at FF on top-e6's views (flat timing script); sign-off's `clocks` check passes at the top | tile-r2, flat-e6, top-s2 |
-| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +67.3 ps at SS (u_tile_30), hold +144.8 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e6 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s2 |
-| power (workload, TT) | reported | tile 10.35 mW; top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, top-s2 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own clock tree paths 141.2 to 199.0 ps at SS from its view with the stock tree (plan: 165 ps), 111.1 to 160.1 ps with the flow's own tree; flat timing script on top-e9 (stock-tree tile): 633.3 ps at SS, not met, the latest inside a tile; tile pins 391.2 to 411.3 ps extracted on top-e8; sign-off's clock arrival figure 540.4 ps at SS | tile-r2, tile-c28, flat-e9, top-e9, top-s3 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 96.2 ps at SS and 93.0 ps at FF on top-e9's views (flat timing script); sign-off's `clocks` check passes at the top (skew figure 64.0 ps) | tile-r2, flat-e9, top-s3 |
+| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +71.9 ps at SS (u_tile_30), hold +110.9 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e9 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s3 |
+| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s3 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -153,6 +157,18 @@ writes its database and reports under `build/`.
   `res_data` outputs), hold -6.5 ps at 3 `act_data` inputs, and 327 slew
   pins, 287 of them on the scan enable nets, read in OpenSTA at SS. No
   sign-off run has been made on top-e7 or top-e8.
+- A second ECO round (run top-e9) starts from the first round's routed
+  database and repairs on its extraction. Sign-off on it (run top-s3) is
+  OPEN on two checks: output setup -40.0 ps at 2 `res_data` outputs, with
+  every other setup and hold item met (hold +4.1 ps), and 283 slew pins, on
+  10 scan enable nets of the round's own slew buffers that the router took
+  130 to 341 um over boxes of about 18 x 45 um. The worst output path starts
+  on a net of 109.3 um for loads 22.8 um away (28.4 um in top-e8). Cause: an
+  ECO session reads a routed database, and its incremental global router
+  then starts with no usage (0.15 % in its congestion table), so the nets it
+  routes again get guides through full regions. The ECO now takes every
+  wire off and routes every net globally before its incremental session
+  (21 min 41 s on top-e9's layout, no overflow); no ECO has run with it.
 - The input and output budgets count from the mean clock arrival, and the 5 %
   derates on about 550 ps of insertion separate the launch and capture clocks
   of a port path by up to about 100 ps, which leaves a narrow window for the
@@ -168,7 +184,10 @@ writes its database and reports under `build/`.
   checks passed on it across three partial runs (`runs/tile_clock.rst`). The
   top has not yet been built on that tile, so every top figure here is from
   the stock tree's tile (tile-r2).
-- `make signoff` from a clean checkout has not been run through the top.
+- `make signoff` from a clean checkout has not been run through the top. A
+  run of it from a clean clone of the commit that switched the tile to its
+  own clock tree was started in a build folder of its own; it had not
+  reached the top's detailed routing when this was written.
 - The project's flat timing on top-e6's routed views (run flat-e6) fails:
   setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
   SS and -4.6 ps at FF in shift mode on `act_data` inputs (which sign-off,
@@ -176,10 +195,14 @@ writes its database and reports under `build/`.
   budget from another register near the mean clock arrival, 10.2 ps
   earlier), and the clock reaches the registers up to
   632.1 ps at SS against 595 ps (skew 95.0 ps). The stall has +67.3 ps of
-  setup and +144.8 ps of hold into the tiles at worst (`runs/stall_slack.rst`). On top-e8 (run
+  setup and +144.8 ps of hold into the tiles at worst. On top-e8 (run
   flat-e8) functional hold is met flat, setup misses by 32.2 ps on a scan
   input into a tile, shift hold by 16.3 ps on `act_data`, and the clock
-  reaches 633.9 ps.
+  reaches 633.9 ps. On top-e9 (run flat-e9): functional hold met, setup
+  -32.5 ps on the same scan input, shift hold -6.4 ps at SS and -0.2 ps at
+  FF, the clock up to 633.3 ps with 96.2 ps of skew, and the stall +71.9 ps
+  of setup and +110.9 ps of hold at worst; `runs/stall_slack.rst` now comes
+  from that run.
 - The scan shift simulation passes on the routed netlists of top-e6 and the
   tile (33 and 2 chains, run flat-e6), once the script left the routed top's
   five million unconnected fill and tap cells out of the Verilator compile.
