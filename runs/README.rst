@@ -442,6 +442,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - SIGNOFF OPEN: slack (output setup), electrical (283 slew pins); IR drop 1.12 %, 259.7 mW
      - :doc:`top_route`
+   * - clean-1
+     - both
+     - ``make signoff`` from a clean clone of commit 49d9c5e (own build folder); in progress, at the top's global routing when recorded
+     - tile +9.6; top -15.7 at the clock tree stage (estimates)
+     - tile 0.0; top -35.9
+     - tile +8.1; top +5.5
+     - not run
+     - tile 0 router markers
+     - tile equal to tile-c28; top flat estimate 517.8 to 590.2 ps, tile pins 413.7 to 427.6 ps
+     - README status
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)

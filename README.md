@@ -186,8 +186,15 @@ writes its database and reports under `build/`.
   the stock tree's tile (tile-r2).
 - `make signoff` from a clean checkout has not been run through the top. A
   run of it from a clean clone of the commit that switched the tile to its
-  own clock tree was started in a build folder of its own; it had not
-  reached the top's detailed routing when this was written.
+  own clock tree (run clean-1, a build folder of its own) rebuilt the tile
+  to tile-c28's figures exactly (setup +9.6 ps, hold +8.1 ps, insertion 152.0
+  to 193.8 ps) and reached the top's global routing when this was written.
+  Its top clock tree stage, on that tile and on placement estimates, gives a
+  flat estimate of 517.8 to 590.2 ps against 595 (spread 72.4 ps), with the
+  tile pins at 413.7 to 427.6 ps against 380 and WNS -15.7 ps. The clone
+  holds the ECO's global routing change; the commits after it record runs
+  and change no flow file. Its sign-off steps will find the tile's and the top's figures off
+  `runs/signoff.csv`, which holds tile-s1's and top-s3's.
 - The project's flat timing on top-e6's routed views (run flat-e6) fails:
   setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
   SS and -4.6 ps at FF in shift mode on `act_data` inputs (which sign-off,
