@@ -444,13 +444,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - clean-1
      - both
-     - ``make signoff`` from a clean clone of commit 49d9c5e (own build folder); in progress, at the top's global routing when recorded
-     - tile +9.6; top -15.7 at the clock tree stage (estimates)
-     - tile 0.0; top -35.9
-     - tile +8.1; top +5.5
+     - ``make signoff`` from a clean clone of commit 49d9c5e (own build folder); in progress, in the top's detailed routing when recorded
+     - tile +9.6; top -44.4 at global routing
+     - tile 0.0; top -342.0
+     - tile +8.1; top -7.0
      - not run
      - tile 0 router markers
-     - tile equal to tile-c28; top flat estimate 517.8 to 590.2 ps, tile pins 413.7 to 427.6 ps
+     - tile equal to tile-c28; top flat estimate 517.8 to 590.2 ps after the tree, 509.5 to 617.1 ps at global routing
      - README status
    * - flat-e9
      - both

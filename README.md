@@ -188,10 +188,13 @@ writes its database and reports under `build/`.
   run of it from a clean clone of the commit that switched the tile to its
   own clock tree (run clean-1, a build folder of its own) rebuilt the tile
   to tile-c28's figures exactly (setup +9.6 ps, hold +8.1 ps, insertion 152.0
-  to 193.8 ps) and reached the top's global routing when this was written.
+  to 193.8 ps) and was in the top's detailed routing when this was written.
   Its top clock tree stage, on that tile and on placement estimates, gives a
   flat estimate of 517.8 to 590.2 ps against 595 (spread 72.4 ps), with the
-  tile pins at 413.7 to 427.6 ps against 380 and WNS -15.7 ps. The clone
+  tile pins at 413.7 to 427.6 ps against 380 and WNS -15.7 ps; its global
+  routing stage reads WNS -44.4 ps, hold -7.0 ps and a flat estimate of
+  509.5 to 617.1 ps, the top's own registers the latest (on tile-r2: 536.0
+  to 639.1 ps), so the top's tree still needs work for 595 ps. The clone
   holds the ECO's global routing change; the commits after it record runs
   and change no flow file. Its sign-off steps will find the tile's and the top's figures off
   `runs/signoff.csv`, which holds tile-s1's and top-s3's.
