@@ -93,6 +93,8 @@ $(TOP)/6_cts.odb: $(TOP)/5_place.odb $(BUILD)/stamps/top_cts.sum
 $(TOP)/7_groute.odb: $(TOP)/6_cts.odb $(BUILD)/stamps/top_groute.sum
 	$(call top_stage,7_groute,groute)
 
+# Detailed routing also runs alone on the machine (top-r3: 2 h 16 min at 8 threads, 32.5 GB).
+$(TOP)/8_route.odb: TOP_THREADS := 12
 $(TOP)/8_route.odb: $(TOP)/7_groute.odb $(BUILD)/stamps/top_route.sum
 	$(call top_stage,8_route,route)
 

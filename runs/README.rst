@@ -160,6 +160,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers
      - sign-off's timing group passes; slow view's clock tree paths 111.1 to 160.1 ps
      - :doc:`tile_clock`
+   * - tile-s2
+     - ``wce_tile``
+     - whole sign-off run (with ``--record``) on run clean-1's tile, the project's own clock tree (17 min)
+     - +9.6
+     - 0.0
+     - +8.1
+     - 0
+     - 0 judged (10,631 in rules that stock blocks break too; 36 of 100 windows)
+     - SIGNOFF PASS, 26 checks; 5,616 um2 cells, 9,553 um2 die, 10.02 mW
+     - :doc:`tile_clock`
    * - tile-r1
      - ``wce_tile``
      - GDS, sign-off run
@@ -452,6 +462,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - tile 0 router markers
      - tile equal to tile-c28; top flat estimate 517.8 to 590.2 ps after the tree, 509.5 to 617.1 ps at global routing
      - README status
+   * - top-c6a
+     - ``wce_top``
+     - clock tree stage on run clean-1's placement, each far tile's clock buffer moved beside its pin (one node a row)
+     - -11.0
+     - -22.8
+     - +8.5
+     - not run
+     - not run
+     - flat estimate 479.5 to 570.0 ps (clean-1: 517.8 to 590.2), tile pins 392.5 to 409.9 ps; far tiles still 14 ps late
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)
@@ -497,6 +517,6 @@ The mutant checks of both levels, and the bench run that answered their
 survivors, are recorded in :doc:`mutants`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
-each level, as ``signoff run --record`` writes them. The tile's row is from run
-tile-s1 (the same figures as tile-r2), and the top's from run top-s2.
+each level, as ``signoff run --record`` writes them. The tile's rows are from run
+tile-s2, and the top's from run top-s3.
 

@@ -3,18 +3,18 @@ wce_tile,bench_channel_cycles_5x5,384
 wce_tile,bench_channel_cycles_5x5_c1,32
 wce_tile,bench_channel_cycles_7x7,864
 wce_tile,bench_multipliers,6
-wce_tile,cell_area_um2,5697.02
+wce_tile,cell_area_um2,5616.1
 wce_tile,core_area_um2,8727.3
 wce_tile,die_area_um2,9553.11
 wce_tile,excepted_endpoints,0
 wce_tile,exceptions,1
-wce_tile,hold_slack_ns,0.007888
+wce_tile,hold_slack_ns,0.008122
 wce_tile,period_ns,0.943
-wce_tile,power_mw,10.3534
-wce_tile,setup_slack_ns,0.03401
+wce_tile,power_mw,10.0226
+wce_tile,setup_slack_ns,0.009627
 wce_tile,synth_cells,39868
 wce_tile,timed_endpoints,18186
-wce_tile,wire_length_um,155034
+wce_tile,wire_length_um,153275
 wce_top,bench_channel_cycles_5x5,384
 wce_top,bench_channel_cycles_5x5_c1,32
 wce_top,bench_channel_cycles_7x7,864

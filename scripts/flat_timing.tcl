@@ -341,6 +341,28 @@ if {[info exists ::env(FLAT_SESSION)]} {
     progress "shift: scan_en held at 1 on [llength $flop_enables] scan flops instead of the port, [llength $gates] gates open"
   }
 
+  # The scan flop's Liberty conditions its checks on D with !SE and those on SI with SE, but adds
+  # an unconditioned default of each, which OpenSTA times whatever SE holds. Each mode holds every
+  # scan enable constant (func: scan_en at 0 by the constraints, shift: 1 on the flops above), so
+  # the input that the flop's multiplexer leaves unselected has no check here: SI in func, D in
+  # shift. Both are timed in the other mode. The session stops unless every scan flop's SE reads
+  # that constant, which is the proof that the input is unselected.
+  set held [dict get {func 0 shift 1} $mode]
+  set unselected [dict get {func SI shift D} $mode]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+  if {[llength $scan_flops] == 0} {
+    error "no scan flop found"
+  }
+  foreach flop $scan_flops {
+    set enable [get_pins [get_full_name $flop]/SE]
+    set value [sta::pin_sim_logic_value $enable]
+    if {$value ne $held} {
+      error "scan enable [get_full_name $enable] reads '$value' in $mode mode, expected $held"
+    }
+  }
+  set_disable_timing -from CLK -to $unselected $scan_flops
+  progress "$mode: SE held at $held on [llength $scan_flops] scan flops, their $unselected checks left out"
+
   # Time every path, inside the tiles too
   progress "timing every path"
   set results [dict create unannotated $unannotated partially_annotated $partial]
@@ -635,12 +657,19 @@ proc start_session {} {
 }
 
 # Echo a session's progress, and on its end record its status and start the next
+# An error inside an event handler would otherwise leave the run waiting for ever
+proc bgerror {message} {
+  puts stderr "flat timing: $message"
+  puts "FLAT TIMING FAIL"
+  exit 1
+}
+
 proc read_session {channel name log} {
   global queue running sessions
   while {[gets $channel line] >= 0} {
     puts $log $line
     if {[regexp {^Warning \d+: \S+\.spef line} $line]} {
-      dict incr sessions $name spef_warnings
+      dict set sessions $name spef_warnings [expr {[dict get $sessions $name spef_warnings] + 1}]
     }
     if {$line ne "" && ![string match Warning* $line]} {
       puts "$name: $line"

@@ -229,13 +229,6 @@ proc build_clock_trunk {port} {
     utl::error FLW 43 "tile clock pins stand at [llength $row_ys] heights, expected 4"
   }
   set centre_y [expr {([lindex $row_ys 0] + [lindex $row_ys 3]) / 2}]
-  # The spine: the gap between the tile columns either side of the axis
-  set spine_half 1e9
-  foreach iterm $tiles {
-    lassign [pin_centre $iterm] x y
-    set spine_half [expr {min($spine_half, abs($x - $axis))}]
-  }
-
   # The macro row: the trunk's first repeater stands just north of it
   set sram_top 0
   foreach inst [$block getInsts] {
@@ -282,20 +275,33 @@ proc build_clock_trunk {port} {
       lappend halves [list $row_y $net]
     }
   }
-  # Each row node drives one buffer a tile, at the spine's edge on the tile's side. A far
-  # tile's wire crosses the near tile above its obstruction (M6 and M7 are free there).
+  # Each row has two nodes on the axis, one for each side, and each drives one buffer a tile,
+  # beside the tile's clock pin on the side that faces the spine: for a near tile at the spine's
+  # edge, for a far tile in the channel between it and the near tile. A node's net crosses the
+  # near tile above its obstruction (M6 and M7 are free there). With the far tiles' buffers at
+  # the spine's edge (run clean-1's clock tree stage), each drove 29.3 fF of wire across the near
+  # tile: 50.6 ps of wire and a slope of 170.9 ps at the far tile's pin, against 1.3 ps and
+  # 18.1 ps at the near tile's, so the far tiles were the latest groups and every other group
+  # was padded to them. With one node for the whole row driving all four buffers beside the
+  # pins (trial top-c6a), the far tiles were still 14 ps late and the near tiles 20 ps later
+  # than before, behind the node's load.
   set tree_nets {}
   set pin_drivers {}
   set row 0
   foreach entry $halves {
     lassign $entry row_y feed
-    set net [make_clock_net clk_row_$row]
-    make_clock_cell clk_row_$row $trunk_buffer $axis $row_y $feed $net
+    set side_nets [dict create]
+    foreach side {-1 1} name {west east} {
+      set net [make_clock_net clk_row_${row}_$name]
+      make_clock_cell clk_row_${row}_$name $trunk_buffer [expr {$axis + $side * 2.0}] $row_y $feed $net
+      dict set side_nets $side $net
+    }
     foreach iterm [dict get $rows [format %.2f $row_y]] {
       lassign [pin_centre $iterm] pin_x pin_y
       set tile [[$iterm getInst] getName]
       set side [expr {$pin_x < $axis ? -1 : 1}]
-      set edge [expr {$axis + $side * ($spine_half - 2.0)}]
+      set edge [expr {$pin_x - $side * 2.0}]
+      set net [dict get $side_nets $side]
       set pin_net [make_clock_net clk_pin_$tile]
       make_clock_cell clk_pin_$tile $pin_buffer $edge $pin_y $net $pin_net
       $iterm connect $pin_net
