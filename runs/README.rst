@@ -472,6 +472,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - flat estimate 479.5 to 570.0 ps (clean-1: 517.8 to 590.2), tile pins 392.5 to 409.9 ps; far tiles still 14 ps late
      - :doc:`top_route`
+   * - top-c6b
+     - ``wce_top``
+     - clock tree and global routing on run clean-1's placement, two row nodes a row, each tile's clock buffer beside its pin
+     - -22.5 at global routing (-10.4 after the tree)
+     - -357.4
+     - -13.1
+     - 26 gcells on M6, 1 each
+     - not run
+     - flat estimate 485.9 to 579.7 ps, spread 93.8 ps (clean-1: 509.5 to 617.1); tile pins 402.5 to 419.6 ps
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)
