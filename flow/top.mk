@@ -100,7 +100,10 @@ $(TOP)/8_route.odb: $(TOP)/7_groute.odb $(BUILD)/stamps/top_route.sum
 
 # The ECO runs alone on the machine. Its detailed routing took most of its 2 h 35 min at
 # 8 threads (run top-e7), at up to 36 GB.
+# A target's variables pass to its prerequisites, so the first round sets its own round number,
+# or a build of the second round would run the first with ECO_ROUND 2.
 $(TOP)/8_eco.odb: TOP_THREADS := 12
+$(TOP)/8_eco.odb: export ECO_ROUND := 1
 $(TOP)/8_eco.odb: $(TOP)/8_route.odb $(BUILD)/stamps/top_eco.sum
 	$(call top_stage,8_eco,eco)
 
