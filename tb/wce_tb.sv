@@ -10,6 +10,11 @@ module wce_tb;
   localparam int RES_DEPTH = 1024;
   localparam int MAX_CHANNELS = 4096;
 
+  // A job one window past 2^14, so that a window count must reach bit 14 to end it
+  localparam int LONG_WINDOWS = 16385;
+  localparam int LONG_CYCLES_PER_WINDOW = 100;
+  localparam int LONG_REPORT_WINDOWS = 4096;
+
   // bench limits
   localparam int PROGRESS_LIMIT = 2000;
   localparam int ERROR_LIMIT = 20;
@@ -351,7 +356,7 @@ module wce_tb;
                          case_name, channel / case_kernels, channel % case_kernels, res_count % 16,
                          res_data, expected));
         end
-        if (res_count % 16 == 0) begin
+        if (res_count % 16 == 0 && channel < MAX_CHANNELS) begin
           channel_cycle[channel] = cycle;
         end
         res_count++;
@@ -1011,7 +1016,7 @@ module wce_tb;
     endcase
   endtask
 
-  // throughput floor
+  // throughput floor and a long job
 
   task automatic test_floor();
     real spacing;
@@ -1025,6 +1030,25 @@ module wce_tb;
       fail($sformatf("5x5 channels with C = 1 are %s cycles apart, below the 32-cycle floor",
                      figure_text(spacing)));
     end
+
+    // run the smallest layer past 16,384 windows, repeating m1's three windows
+    load_case("m1");
+    print_channels = 1'b0;
+    phase($sformatf("long job m1, %0d windows", LONG_WINDOWS), 20000 + LONG_CYCLES_PER_WINDOW * LONG_WINDOWS);
+    open_job("m1", LONG_WINDOWS);
+    configure_job();
+    for (int window = LONG_REPORT_WINDOWS; window < LONG_WINDOWS; window += LONG_REPORT_WINDOWS) begin
+      wait (res_count >= 16 * window * case_kernels);
+      $display("[%0d] m1: %0d of %0d windows received", cycle, window, LONG_WINDOWS);
+    end
+    wait_results();
+    close_job();
+
+    // offer a beat on both input streams, which must not be taken after the job
+    offer_junk();
+    repeat (20) @(negedge clk);
+    act_valid = 1'b0;
+    wgt_valid = 1'b0;
   endtask
 
   // exact requantization
