@@ -83,13 +83,115 @@ All twelve runs pass on the unmutated RTL at both levels, in about 13 s of
 simulation together. Coverage is 98.9 % of lines and 97.5 % of branches at the
 tile, and 99.6 % and 99.0 % at the top.
 
+Window count past 16,384 windows
+--------------------------------
+
+Mutant 108 holds bit 14 of ``window_q`` in the readout at 0, so the count
+wraps from 16,383 to 0 and a job of more than 16,384 windows never ends.
+After its last result, ``CONTROL`` still reads 1, ``STATUS`` keeps its running
+bit and the weight stream goes on taking beats. A window needs at least 48
+activation beats, so the shortest job that shows the mutant has 16,385
+windows and takes 786,480 cycles. The longest job in the bench had 9 windows.
+
+The bench may hold twelve runs and already did, so the job went into
+``test=floor``, after the floor job ``f1``. Case ``m1`` is the smallest layer
+that the specification allows (5x5, C = 1, K = 1), with three windows, each
+with its own kernel, scale and shift. The testbench repeats them to a job of
+16,385 windows, which runs at 48 cycles a window, the rate of the activation
+stream. Every result beat is compared with the reference model's. At the end
+of the job the testbench checks that ``CONTROL`` reads 0, that ``STATUS``
+reads 0x4001_0000 (16,385 output channels sent, not running) and that neither
+input stream takes a beat offered for 20 cycles. The run reports every 4,096
+windows.
+
+The new job was seen to fail on the mutated RTL in two ways. In the mutant
+check (run top-m2) the run ``test=floor`` caught mutant 108. In a scratch
+copy outside the repository, with ``window_q[14] <= 1'b0`` written by hand at
+the end of the readout's counting branch, the bench built by Verilator failed
+in the same cycle as in the mutant check's log:
+
+.. code-block:: text
+
+   [787777] m1: 16384 of 16385 windows received
+   [792682] ERROR CONTROL still reads 00000001 after job m1
+   BENCH FAIL: 1 errors
+
+The poll of ``CONTROL`` stops the run. With that stop turned into an error in
+a second scratch copy, the other two checks failed as well:
+
+.. code-block:: text
+
+   [792777] ERROR STATUS after the job: register 0b reads 40010001, expected 40010000
+   [792778] ERROR weight beat accepted while no job runs
+
+Runs top-m1 (commit ``e2bed33``, before the change) and top-m2 (with the new
+job) each ran the bench and mutant checks of the top, with their own output
+folders::
+
+   signoff run signoff/wce_top.toml --only bench,mutants -j 4 --out OUTPUT
+
+Both passed, with every run passing on the unmutated RTL and the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-m1
+     - top-m2
+   * - mutants caught
+     - 30 of 30 (100 %)
+     - 30 of 30 (100 %)
+   * - control mutants caught
+     - 18 of 20 (90 %)
+     - 19 of 20 (95 %)
+   * - survivors
+     - 98, 108
+     - 98
+   * - ``test=floor``, processor time
+     - 0.05 s
+     - 46.1 s
+   * - all twelve runs, processor time
+     - 8.9 s
+     - 56.2 s
+   * - ``bench`` check, elapsed
+     - 70 s
+     - 116 s
+   * - ``mutants`` check, elapsed
+     - 744 s
+     - 864 s
+
+Simulation time
+---------------
+
+The job cannot be shorter within the specification, since 16,385 windows of
+48 beats each must pass the activation stream. Verilator simulates the top at
+about 17,000 cycles per second, so ``test=floor`` takes 46.1 s of processor
+time and the runs together take 56.2 s, over the bench's budget of 40 s.
+Sign-off notes it::
+
+   note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
+
+In the mutant check, the runs are tried shortest first, so ``test=floor`` now
+comes last. On the RTL as Yosys reads it, it takes about 65 s, twice with no
+mutant on and once for each mutant that the other runs miss (98 and 108 in
+run top-m2). The check took 120 s longer than before.
+
+The coverage check runs every run once with Verilator's counters, where
+``test=floor`` takes 115.7 s. Runs top-m1c and top-m2c ran it alone on the
+same two commits (``--only coverage -j 4``). It took 473 s against 363 s and
+still reaches 99.6 % of lines and 99.0 % of branches. The machine was shared
+with other jobs during all four runs, so their elapsed times are rough.
+
+Together the top's bench, coverage and mutant checks, which CI runs, took
+about 4.6 minutes longer. The ``gatesim`` check, outside CI, repeats
+``test=floor`` eight times on netlists. If that or CI becomes too slow, the
+job can move to an ``[[extra_bench]]`` run of the same testbench in the
+top's sign-off configuration. The coverage and mutant checks would still run
+it, but the ``bench`` and ``gatesim`` checks would not, and at a release
+mutant 108 would count as a survivor again.
+
 Remaining survivors
 -------------------
-
-Mutant 108 stops ``window_q`` in the readout from counting past 16,383
-windows. It shows only in a job of more than 16,384 windows, which takes at
-least 48 cycles a window (786,000 cycles), so no run within the bench's time
-budget reaches it.
 
 Mutant 98 sets ``transform_valid`` in tile (2, 3) during its reset. It can
 change no output of the top, for these reasons:
@@ -118,5 +220,8 @@ complete channel inverts ``res_valid``.
 Not run
 -------
 
-The ``gatesim`` check, which repeats every run on the netlists, was not run
-with the new run, and neither was a mutant draw with another seed.
+The ``gatesim`` check, which repeats every run on the synthesized and final
+netlists from four starts, was not run with the long job, so the time of
+``test=floor`` on a netlist is not known. That check
+allows each run 80 minutes at the top's patience. No mutant draw with another
+seed was run, and CI (``make ci``) was not run as a whole.
