@@ -182,9 +182,17 @@ same two commits (``--only coverage -j 4``). It took 473 s against 363 s and
 still reaches 99.6 % of lines and 99.0 % of branches. The machine was shared
 with other jobs during all four runs, so their elapsed times are rough.
 
+The tile's sign-off runs the same testbench, with the sixteen tile copies as
+its instances. Runs tile-m1 (commit ``e2bed33``) and tile-m2 ran its bench and
+mutant checks (``signoff run signoff/wce_tile.toml --only bench,mutants -j
+4``). Both passed with 30 of 30 and 20 of 20 mutants caught. The runs took
+63.1 s against 9.8 s of processor time, the bench check 154 s against 94 s
+and the mutant check 442 s against 172 s.
+
 Together the top's bench, coverage and mutant checks, which CI runs, took
-about 4.6 minutes longer. The ``gatesim`` check, outside CI, repeats
-``test=floor`` eight times on netlists. If that or CI becomes too slow, the
+about 4.6 minutes longer. CI runs only the design check at the tile. The
+``gatesim`` check, outside CI, repeats ``test=floor`` eight times on netlists
+at each level. If that or CI becomes too slow, the
 job can move to an ``[[extra_bench]]`` run of the same testbench in the
 top's sign-off configuration. The coverage and mutant checks would still run
 it, but the ``bench`` and ``gatesim`` checks would not, and at a release
