@@ -141,3 +141,12 @@ scheme = "qualified"
 from = ["u_config.acknowledge_data"]
 to = ["u_ring_node.held_data"]
 reason = "acknowledge_data is loaded at the clk edge that inverts acknowledge_toggle and is held until the next read request. The ring node takes it through u_gate_held, whose enable is the synchronized acknowledge against acknowledge_seen and a read."
+
+# Long job
+# A job of 16,385 windows takes about 790,000 cycles, so it runs in a bench of its own, outside
+# the twelve runs that the gate-level simulation repeats. It is the only run that carries the
+# readout's window count past bit 13.
+[[extra_bench]]
+top = "wce_tb"
+files = ["tb/fakeram_256x128.sv", "tb/fakeram7_256x256.sv", "tb/wce_tb.sv"]
+plusargs = ["+test=long"]

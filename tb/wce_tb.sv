@@ -1016,7 +1016,7 @@ module wce_tb;
     endcase
   endtask
 
-  // throughput floor and a long job
+  // throughput floor
 
   task automatic test_floor();
     real spacing;
@@ -1030,8 +1030,13 @@ module wce_tb;
       fail($sformatf("5x5 channels with C = 1 are %s cycles apart, below the 32-cycle floor",
                      figure_text(spacing)));
     end
+  endtask
 
+  // long job, in a bench run of its own because it takes about 790,000 cycles
+
+  task automatic test_long();
     // run the smallest layer past 16,384 windows, repeating m1's three windows
+    full_rate();
     load_case("m1");
     print_channels = 1'b0;
     phase($sformatf("long job m1, %0d windows", LONG_WINDOWS), 20000 + LONG_CYCLES_PER_WINDOW * LONG_WINDOWS);
@@ -1554,6 +1559,7 @@ module wce_tb;
       "workload": test_workload();
       "stalls": test_stalls();
       "floor": test_floor();
+      "long": test_long();
       "exact": test_exact();
       "drain": test_drain();
       "backpressure": test_backpressure();
