@@ -93,16 +93,24 @@ bit and the weight stream goes on taking beats. A window needs at least 48
 activation beats, so the shortest job that shows the mutant has 16,385
 windows and takes 786,480 cycles. The longest job in the bench had 9 windows.
 
-The bench may hold twelve runs and already did, so the job went into
-``test=floor``, after the floor job ``f1``. Case ``m1`` is the smallest layer
-that the specification allows (5x5, C = 1, K = 1), with three windows, each
-with its own kernel, scale and shift. The testbench repeats them to a job of
-16,385 windows, which runs at 48 cycles a window, the rate of the activation
-stream. Every result beat is compared with the reference model's. At the end
-of the job the testbench checks that ``CONTROL`` reads 0, that ``STATUS``
-reads 0x4001_0000 (16,385 output channels sent, not running) and that neither
-input stream takes a beat offered for 20 cycles. The run reports every 4,096
-windows.
+Case ``m1`` is the smallest layer that the specification allows (5x5,
+C = 1, K = 1), with three windows, each with its own kernel, scale and
+shift. The run ``test=long`` repeats them to a job of 16,385 windows, which
+runs at 48 cycles a window, the rate of the activation stream. Every result
+beat is compared with the reference model's. At the end of the job the
+testbench checks that ``CONTROL`` reads 0, that ``STATUS`` reads 0x4001_0000
+(16,385 output channels sent, not running) and that neither input stream
+takes a beat offered for 20 cycles. The run reports every 4,096 windows.
+
+The bench holds twelve runs, the most that sign-off allows, so the job first
+went into ``test=floor``, after the floor job ``f1`` (run top-m2). The twelve
+runs then took 56.2 s against the bench's budget of 40 s, and the gate-level
+check would repeat the job eight times on each level's netlists. The job now
+runs as ``test=long`` in an extra bench of the top (``[[extra_bench]]`` in its
+sign-off configuration), which the coverage and mutant checks run and the
+bench and gate-level checks do not (run top-m3). At a release only the
+design's own bench counts, so mutant 108 is then a survivor again, as
+sign-off notes.
 
 The new job was seen to fail on the mutated RTL in two ways. In the mutant
 check (run top-m2) the run ``test=floor`` caught mutant 108. In a scratch
@@ -125,8 +133,9 @@ a second scratch copy, the other two checks failed as well:
    [792778] ERROR weight beat accepted while no job runs
 
 Runs top-m1 (commit ``e2bed33``, before the change) and top-m2 (with the new
-job) each ran the bench and mutant checks of the top, with their own output
-folders::
+job in ``test=floor``) each ran the bench and mutant checks of the top, with
+their own output folders, and run top-m3 the bench, coverage and mutant
+checks with the job in its extra bench (``-j 3``)::
 
    signoff run signoff/wce_top.toml --only bench,mutants -j 4 --out OUTPUT
 
@@ -138,65 +147,56 @@ Both passed, with every run passing on the unmutated RTL and the same draw.
    * - Figure
      - top-m1
      - top-m2
+     - top-m3
    * - mutants caught
+     - 30 of 30 (100 %)
      - 30 of 30 (100 %)
      - 30 of 30 (100 %)
    * - control mutants caught
      - 18 of 20 (90 %)
      - 19 of 20 (95 %)
+     - 19 of 20 (95 %), 18 of 20 by the design's own bench
    * - survivors
      - 98, 108
      - 98
+     - 98 (98 and 108 at a release)
    * - ``test=floor``, processor time
      - 0.05 s
      - 46.1 s
+     - as top-m1
    * - all twelve runs, processor time
      - 8.9 s
      - 56.2 s
+     - 9.4 s (Verilator's wall time)
    * - ``bench`` check, elapsed
      - 70 s
      - 116 s
+     - 408 s, beside detailed routing at 12 threads
    * - ``mutants`` check, elapsed
      - 744 s
      - 864 s
+     - 1,209 s, beside detailed routing and the ECO
 
 Simulation time
 ---------------
 
 The job cannot be shorter within the specification, since 16,385 windows of
 48 beats each must pass the activation stream. Verilator simulates the top at
-about 17,000 cycles per second, so ``test=floor`` takes 46.1 s of processor
-time and the runs together take 56.2 s, over the bench's budget of 40 s.
-Sign-off notes it::
+about 17,000 cycles per second, so the job takes about 46 s of processor time
+(measured in ``test=floor`` on run top-m2, where sign-off noted
+``the runs took 56 s in all; over 40 s makes gatesim and mutants slow``). In
+its extra bench the twelve runs of the design's own bench stay at 9.4 s
+(run top-m3).
 
-   note: the runs took 56 s in all; over 40 s makes gatesim and mutants slow
-
-In the mutant check, the runs are tried shortest first, so ``test=floor`` now
-comes last. On the RTL as Yosys reads it, it takes about 65 s, twice with no
-mutant on and once for each mutant that the other runs miss (98 and 108 in
-run top-m2). The check took 120 s longer than before.
-
-The coverage check runs every run once with Verilator's counters, where
-``test=floor`` takes 115.7 s. Runs top-m1c and top-m2c ran it alone on the
-same two commits (``--only coverage -j 4``). It took 473 s against 363 s and
-still reaches 99.6 % of lines and 99.0 % of branches. The machine was shared
-with other jobs during all four runs, so their elapsed times are rough.
-
-The tile's sign-off runs the same testbench, with the sixteen tile copies as
-its instances. Runs tile-m1 (commit ``e2bed33``) and tile-m2 ran its bench and
-mutant checks (``signoff run signoff/wce_tile.toml --only bench,mutants -j
-4``). Both passed with 30 of 30 and 20 of 20 mutants caught. The runs took
-63.1 s against 9.8 s of processor time, the bench check 154 s against 94 s
-and the mutant check 442 s against 172 s.
-
-Together the top's bench, coverage and mutant checks, which CI runs, took
-about 4.6 minutes longer. CI runs only the design check at the tile. The
-``gatesim`` check, outside CI, repeats ``test=floor`` eight times on netlists
-at each level. If that or CI becomes too slow, the
-job can move to an ``[[extra_bench]]`` run of the same testbench in the
-top's sign-off configuration. The coverage and mutant checks would still run
-it, but the ``bench`` and ``gatesim`` checks would not, and at a release
-mutant 108 would count as a survivor again.
+The coverage and mutant checks still run the job. In the mutant check it
+runs twice with no mutant on and once for each mutant that the other runs
+miss (98 and 108). In the coverage check it runs once with Verilator's
+counters (115.7 s in run top-m2c). Coverage stays at 99.6 % of lines and
+99.0 % of branches (run top-m3). The tile's checks do not run the extra
+bench, since it is listed only in the top's configuration. Runs tile-m1 and
+tile-m2 measured the tile's checks with the job in ``test=floor`` (mutant
+check 442 s against 172 s). All elapsed times here come from a shared
+machine and are rough.
 
 Remaining survivors
 -------------------
@@ -228,8 +228,6 @@ complete channel inverts ``res_valid``.
 Not run
 -------
 
-The ``gatesim`` check, which repeats every run on the synthesized and final
-netlists from four starts, was not run with the long job, so the time of
-``test=floor`` on a netlist is not known. That check
-allows each run 80 minutes at the top's patience. No mutant draw with another
-seed was run, and CI (``make ci``) was not run as a whole.
+The ``gatesim`` check was not run after the change, and neither was a mutant
+draw with another seed. CI (``make ci``) was not run on the change before it
+was recorded here.

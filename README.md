@@ -222,11 +222,10 @@ writes its database and reports under `build/`.
 - The bench sees the design only at its ports, so stalls in each cycle of a
   step are reached by construction and not observed.
 - The bench run `test=exact` brings every bit of Y to the results, and the
-  mutant checks catch 30 of 30 mutants at each level. The run `test=floor`
-  now ends with a job of 16,385 windows on the smallest layer (case `m1`),
-  which catches the top's window count mutant: 19 of 20 control mutants at
-  the top (run top-m2). One control mutant of the top survives, a reset value
-  in one tile that, by the reasoning in `runs/mutants.rst`, no output of the
-  top can show. The tool's proof of it did not finish. The long job takes
-  46.1 s of simulation, so the bench's twelve runs now take 56.2 s against
-  the bench's budget of 40 s.
+  mutant checks catch 30 of 30 mutants at each level. A job of 16,385 windows
+  on the smallest layer (case `m1`, run `test=long` in an extra bench of the
+  top) catches the top's window count mutant, so 19 of 20 control mutants of
+  the top are caught (run top-m3). The extra bench is left out at a release,
+  where the design's own bench catches 18 of 20. The other control survivor
+  is a reset value in one tile that, by the reasoning in `runs/mutants.rst`,
+  no output of the top can show. The tool's proof of it did not finish.
