@@ -65,6 +65,59 @@ proc eco_balance_tiles {report} {
   return $added
 }
 
+# Delay every sink that arrives earlier than the flat skew window allows: a register ahead of its
+# clock pin, an SRAM ahead of its clock gate, and a tile ahead of its pin buffer, the tile counted
+# with the least of its own insertion. The tree is balanced by group on estimates, and on run
+# top-r4's extraction the groups' own leaves spread by up to 49 ps: the tree builder hung
+# u_distribution.g_row[2].weights_q[5] on a level above its leaf buffers, 28 ps ahead of its
+# neighbours, and the earliest sinks stood 112 ps before the latest.
+proc eco_pad_early_sinks {report} {
+  global eco_skew_window srams
+  set block [ord::get_db_block]
+  lassign [tile_insertion_range] tile_min tile_max
+  sta::worst_slack_cmd max
+  set latest 0
+  set sinks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "wce_tile"} {
+      set latest [expr {max($latest, $arrival + $tile_max)}]
+      lappend sinks [list $iterm [expr {$arrival + $tile_min}]]
+    } else {
+      set latest [expr {max($latest, $arrival)}]
+      lappend sinks [list $iterm $arrival]
+    }
+  }
+  set threshold [expr {$latest - $eco_skew_window}]
+  set out [open $report w]
+  puts $out [format "latest sink %.1f ps, window %.1f ps, sinks before %.1f ps are delayed" $latest $eco_skew_window $threshold]
+  set added 0
+  foreach entry [lsort -real -index 1 $sinks] {
+    lassign $entry sink arrival
+    if {$arrival >= $threshold} break
+    set inst [$sink getInst]
+    set owner [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {$master eq "wce_tile"} {
+      set pin [[[[$sink getNet] getFirstOutput] getInst] findITerm A]
+    } elseif {$master in $srams} {
+      set pin [[$block findInst [sram_clock_gate $owner]] findITerm CLK]
+    } else {
+      set pin $sink
+    }
+    set count [expr {int(ceil(($threshold - $arrival) / $::eco_delay_unit))}]
+    set name [iterm_pin_name $sink]
+    insert_clock_delay $pin $count $owner
+    incr added $count
+    puts $out [format "  %-60s %6.1f ps, %d delay buffers ahead of %s" $name $arrival $count [iterm_pin_name $pin]]
+  }
+  puts $out "delay buffers added: $added"
+  close $out
+  return $added
+}
+
 # Buffers and inverters whose output drives nothing are left from the placement's repair.
 # They are removed, and the nets that fed them are routed again.
 proc remove_unloaded_buffers {} {
@@ -102,6 +155,9 @@ proc remove_unloaded_buffers {} {
 
 # Delay of one BUFx2 delay buffer at SS with its short nets (ps), as the tree stage measured it
 set eco_delay_unit 20.0
+# Flat skew window at SS (ps) that the ECO's clock padding aims at, 15 ps inside the 100 ps limit
+# for the routing after the ECO and the tile's own insertion in the flat netlist
+set eco_skew_window 85.0
 
 # Margins (ps) of the ECO's repair, above the extracted figures. The repair sees estimates on
 # the nets that it changes, and the whole top is routed again after it: on run top-e2 the
@@ -362,13 +418,15 @@ lassign [remove_unloaded_buffers] unloaded fed
 puts $report "unloaded buffers removed: $unloaded"
 set balanced [eco_balance_tiles $build/reports/${eco_name}_balance.rpt]
 puts $report "tile clock balance: $balanced delay buffers"
+set padded [eco_pad_early_sinks $build/reports/${eco_name}_skew.rpt]
+puts $report "early sinks: $padded delay buffers"
 # The delay buffers' nets take their cells' names, as the trunk's do
 puts $report "nets renamed apart from the delay buffers: [rename_instance_named_nets]"
-if {$balanced > 0 || $unloaded > 0} {
+if {$balanced > 0 || $padded > 0 || $unloaded > 0} {
   lassign [eco_figures] worst total hold
 }
 
-if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $unloaded == 0} {
+if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $padded == 0 && $unloaded == 0} {
   # The extraction above dropped the routing stage's patches, so the routed database goes on as
   # it is, and the final stage renames its nets
   puts $report "no repair: setup and hold are met"
