@@ -482,6 +482,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - flat estimate 485.9 to 579.7 ps, spread 93.8 ps (clean-1: 509.5 to 617.1); tile pins 402.5 to 419.6 ps
      - :doc:`top_route`
+   * - top-r4
+     - ``wce_top``
+     - detailed routing of top-c6b, 6 passes (12 threads, 1 h 14 min, 34.1 GB)
+     - -50.9 extracted
+     - -838.5 extracted
+     - not read
+     - 0
+     - 0 router markers
+     - flat estimate 452.1 to 564.2 ps on the extraction (spread 112.0 ps), tile pins 351.0 to 371.5 ps
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)
