@@ -30,7 +30,7 @@ been built on that tile.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +34.0 ps, hold +7.9 ps, routed and extracted, sign-off (stock clock tree); with the flow's own tree now: +9.6 ps, +8.1 ps, sign-off's checks in three partial runs | tile-r2, tile-c28 |
+| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s2, tile-r2 |
 | core clock, top | as above | sign-off on top-e9 (two ECO rounds): output setup -40.0 ps at 2 of 197 `res_data` outputs, every other setup item met, hold +4.1 ps; not met (top-s2 on top-e6: -55.4 ps at 19 endpoints and -51.2 ps at 8 outputs) | top-s3, top-s2 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
@@ -39,8 +39,8 @@ been built on that tile.
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own clock tree paths 141.2 to 199.0 ps at SS from its view with the stock tree (plan: 165 ps), 111.1 to 160.1 ps with the flow's own tree; flat timing script on top-e9 (stock-tree tile): 633.3 ps at SS, not met, the latest inside a tile; tile pins 391.2 to 411.3 ps extracted on top-e8; sign-off's clock arrival figure 540.4 ps at SS | tile-r2, tile-c28, flat-e9, top-e9, top-s3 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 96.2 ps at SS and 93.0 ps at FF on top-e9's views (flat timing script); sign-off's `clocks` check passes at the top (skew figure 64.0 ps) | tile-r2, flat-e9, top-s3 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps); on the new trunk, top-r4's extraction gives sinks up to 564.2 ps and tile pins at 351.0 to 371.5 ps; flat timing script on top-e9 (stock-tree tile, old trunk): 633.3 ps at SS, not met | tile-s2, top-r4, flat-e9 |
+| clock skew | 100 ps | tile 45 ps (sign-off); on top-r4's extraction 112.0 ps before the ECO's padding, 84.0 ps after it before routing; flat 96.2 ps at SS on top-e9's views | tile-r2, top-r4, flat-e9 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +71.9 ps at SS (u_tile_30), hold +110.9 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e9 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s3 |
 | power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s3 |
@@ -173,31 +173,30 @@ writes its database and reports under `build/`.
   derates on about 550 ps of insertion separate the launch and capture clocks
   of a port path by up to about 100 ps, which leaves a narrow window for the
   `wgt_data` inputs.
-- The clock insertion limit of 595 ps is missed by 16.2 ps on the extracted
-  top (top-e3, top registers up to 611.2 ps), and the tile pins come up to
-  411.2 ps against 380: the tile's own insertion of 141 to 199 ps leaves the
-  top under 400 ps to its registers. Sign-off's `clocks` check passes. The
-  tile's clock tree stage now builds the project's own tree
-  (`flow/tile/cts.tcl`): routed as trial tile-c28, the tile's slow view gives
-  clock tree paths of 111.1 to 160.1 ps against 141.2 to 199.0 ps, inside the
-  plan's 165 ps, with setup +9.6 ps and hold +8.1 ps, and each of sign-off's
-  checks passed on it across three partial runs (`runs/tile_clock.rst`). The
-  top has not yet been built on that tile, so every top figure here is from
-  the stock tree's tile (tile-r2).
-- `make signoff` from a clean checkout has not been run through the top. A
-  run of it from a clean clone of the commit that switched the tile to its
-  own clock tree (run clean-1, a build folder of its own) rebuilt the tile
-  to tile-c28's figures exactly (setup +9.6 ps, hold +8.1 ps, insertion 152.0
-  to 193.8 ps) and was in the top's detailed routing when this was written.
-  Its top clock tree stage, on that tile and on placement estimates, gives a
-  flat estimate of 517.8 to 590.2 ps against 595 (spread 72.4 ps), with the
-  tile pins at 413.7 to 427.6 ps against 380 and WNS -15.7 ps; its global
-  routing stage reads WNS -44.4 ps, hold -7.0 ps and a flat estimate of
-  509.5 to 617.1 ps, the top's own registers the latest (on tile-r2: 536.0
-  to 639.1 ps), so the top's tree still needs work for 595 ps. The clone
-  holds the ECO's global routing change; the commits after it record runs
-  and change no flow file. Its sign-off steps will find the tile's and the top's figures off
-  `runs/signoff.csv`, which holds tile-s1's and top-s3's.
+- The tile's clock tree stage builds the project's own tree
+  (`flow/tile/cts.tcl`). Its slow view gives clock tree paths of 111.1 to
+  160.1 ps (stock tree: 141.2 to 199.0 ps), inside the plan's 165 ps, and a
+  whole sign-off run on it passes every check (run tile-s2: SIGNOFF PASS,
+  setup +9.6 ps, hold +8.1 ps, 10.02 mW). Its rows of `runs/signoff.csv`
+  come from that run.
+- The top on that tile: the far tiles of each row had set the clock tree's
+  balance target, because their pin buffers stood at the spine's edge and
+  drove the wire across the near tile. The buffers now stand beside the
+  pins, fed by two row nodes a row (trials top-c6a, top-c6b). The flat
+  estimate at global routing fell from 509.5 to 617.1 ps (run clean-1) to
+  485.9 to 579.7 ps, and detailed routing (run top-r4, 12 threads, 1 h 14 min)
+  left 0 router markers. On top-r4's extraction the tile pins arrive at 351.0
+  to 371.5 ps, under the plan's 380 ps, and the sinks span 452.1 to 564.2 ps,
+  112.0 ps against the 100 ps skew limit, because the gated trees' own leaves
+  spread by up to 49 ps. The ECO now delays every sink more than 85 ps
+  before the latest (24 delay buffers for the tiles, 5 for the early sinks
+  on top-r4: 480.1 to 564.2 ps before its routing). The ECO's first round on
+  top-r4 (run top-e10) was running when this was written, with the second
+  round, the final stage, sign-off and the flat timing still to come.
+- `make signoff` from a clean checkout has not been run through the top. Run
+  clean-1, from a clean clone of the commit that switched the tile to its own
+  clock tree, rebuilt the tile to tile-c28's figures exactly and built the top
+  to global routing; its build folder carried on with runs top-c6a to top-r4.
 - The project's flat timing on top-e6's routed views (run flat-e6) fails:
   setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
   SS and -4.6 ps at FF in shift mode on `act_data` inputs (which sign-off,
