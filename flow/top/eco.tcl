@@ -388,6 +388,16 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# Balance the clock on the extraction, before any wire comes off. Once the wires are off, the
+# timer falls back to the global routes' estimate: in the first start of run top-e10 the tile
+# pins then read 402 to 420 ps instead of 351 to 372 ps, and the tiles got no delay buffer.
+set balanced [eco_balance_tiles $build/reports/${eco_name}_balance.rpt]
+puts $report "tile clock balance: $balanced delay buffers"
+set padded [eco_pad_early_sinks $build/reports/${eco_name}_skew.rpt]
+puts $report "early sinks: $padded delay buffers"
+# The delay buffers' nets take their cells' names, as the trunk's do
+puts $report "nets renamed apart from the delay buffers: [rename_instance_named_nets]"
+
 # Route every net globally, as the global routing stage does, before the incremental session.
 # A session that reads a routed database starts the incremental router with no usage: in the
 # second round of run top-e9 its final congestion table held only the 496 nets that it routed
@@ -416,12 +426,6 @@ global_route -resistance_aware -critical_nets_percentage $eco_critical_nets \
 global_route -start_incremental
 lassign [remove_unloaded_buffers] unloaded fed
 puts $report "unloaded buffers removed: $unloaded"
-set balanced [eco_balance_tiles $build/reports/${eco_name}_balance.rpt]
-puts $report "tile clock balance: $balanced delay buffers"
-set padded [eco_pad_early_sinks $build/reports/${eco_name}_skew.rpt]
-puts $report "early sinks: $padded delay buffers"
-# The delay buffers' nets take their cells' names, as the trunk's do
-puts $report "nets renamed apart from the delay buffers: [rename_instance_named_nets]"
 if {$balanced > 0 || $padded > 0 || $unloaded > 0} {
   lassign [eco_figures] worst total hold
 }
