@@ -397,6 +397,12 @@ set padded [eco_pad_early_sinks $build/reports/${eco_name}_skew.rpt]
 puts $report "early sinks: $padded delay buffers"
 # The delay buffers' nets take their cells' names, as the trunk's do
 puts $report "nets renamed apart from the delay buffers: [rename_instance_named_nets]"
+# Legalize the delay buffers before routing. Each chain stands on its sink's place, and with 29
+# chains on the tiles' pin buffers and the early sinks the global router of run top-e10's second
+# start had not finished after 57 minutes (the first start's took about 30).
+if {$balanced > 0 || $padded > 0} {
+  puts $report "delay buffers legalized: [eco_legalize $before] nets estimated"
+}
 
 # Route every net globally, as the global routing stage does, before the incremental session.
 # A session that reads a routed database starts the incremental router with no usage: in the
