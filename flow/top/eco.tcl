@@ -400,8 +400,22 @@ puts $report "nets renamed apart from the delay buffers: [rename_instance_named_
 # Legalize the delay buffers before routing. Each chain stands on its sink's place, and with 29
 # chains on the tiles' pin buffers and the early sinks the global router of run top-e10's second
 # start had not finished after 57 minutes (the first start's took about 30).
+# Only the new cells move. Their nets are estimated with the repair's other changed nets below,
+# because a net estimate ahead of the first estimate_parasitics crashes this OpenROAD (signal 11
+# in EstimateParasitics::computeAverageCutResistance, third start of top-e10).
 if {$balanced > 0 || $padded > 0} {
-  puts $report "delay buffers legalized: [eco_legalize $before] nets estimated"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts $report "delay buffers legalized"
 }
 
 # Route every net globally, as the global routing stage does, before the incremental session.
