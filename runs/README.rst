@@ -492,6 +492,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers
      - flat estimate 452.1 to 564.2 ps on the extraction (spread 112.0 ps), tile pins 351.0 to 371.5 ps
      - :doc:`top_route`
+   * - top-e10
+     - ``wce_top``
+     - ECO on top-r4 with the clock balanced and padded on the extraction; four starts (balance on estimates, slow global routing, crash, then running)
+     - -50.9 extracted before repair
+     - -838.5 extracted before repair
+     - -26.3 extracted before repair
+     - not run
+     - not run
+     - 24 tile and 5 sink delay buffers; in global routing when recorded
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)
