@@ -500,7 +500,7 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - -26.3 extracted before repair
      - not run
      - not run
-     - 24 tile and 5 sink delay buffers; in global routing when recorded
+     - 24 tile and 5 sink delay buffers; repair on estimates +24.8 ps setup, +12.0 ps hold; in detailed routing when recorded
      - :doc:`top_route`
    * - flat-e9
      - both
