@@ -153,6 +153,21 @@ proc remove_unloaded_buffers {} {
   return [list $removed [dict keys $fed]]
 }
 
+# Buffers and inverters that remove_unloaded_buffers would take, counted without a change
+proc count_unloaded_buffers {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+    incr count
+  }
+  return $count
+}
+
 # Delay of one BUFx2 delay buffer at SS with its short nets (ps), as the tree stage measured it
 set eco_delay_unit 20.0
 # Flat skew window at SS (ps) that the ECO's clock padding aims at, 15 ps inside the 100 ps limit
@@ -418,6 +433,25 @@ if {$balanced > 0 || $padded > 0} {
   puts $report "delay buffers legalized"
 }
 
+# A round with nothing to repair keeps the routed database as it is, and its global routing
+# (about 30 minutes) is skipped. Slew and capacitance count too: the first round of run top-e8
+# met setup on estimates and left 287 pins over the slew limit, and this test had looked at
+# setup and hold alone.
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_name}_before_electrical.rpt
+set over_before [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/reports/${eco_name}_before_electrical.rpt]]]
+puts $report "before: $over_before pins over their slew or capacitance limits (${eco_name}_before_electrical.rpt)"
+set unloaded_before [count_unloaded_buffers]
+puts $report "before: $unloaded_before buffers without a load"
+if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $padded == 0 && $over_before == 0 && $unloaded_before == 0} {
+  # The extraction above dropped the routing stage's patches, so the routed database goes on as
+  # it is, and the final stage renames its nets
+  puts $report "no repair: setup, hold, slew, capacitance and the clock's spread are met"
+  close $report
+  file copy -force $build/$eco_source.odb $build/$eco_name.odb
+  puts [exec cat $build/reports/$eco_name.rpt]
+  exit
+}
+
 # Route every net globally, as the global routing stage does, before the incremental session.
 # A session that reads a routed database starts the incremental router with no usage: in the
 # second round of run top-e9 its final congestion table held only the 496 nets that it routed
@@ -450,127 +484,119 @@ if {$balanced > 0 || $padded > 0 || $unloaded > 0} {
   lassign [eco_figures] worst total hold
 }
 
-if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $padded == 0 && $unloaded == 0} {
-  # The extraction above dropped the routing stage's patches, so the routed database goes on as
-  # it is, and the final stage renames its nets
-  puts $report "no repair: setup and hold are met"
-  global_route -end_incremental
-  file copy -force $build/$eco_source.odb $build/$eco_name.odb
-} else {
-  # Repair slew and capacitance first. Sign-off on top-e3 found 1020 pins over the 320 ps slew
-  # limit at SS (worst 524 ps) and 7 over their capacitance limits, since the ECO had repaired
-  # timing alone.
-  # repair_timing takes its parasitics from the detailed router on a routed design, which
-  # would open a second incremental routing session inside this one. The removed and added
-  # buffers leave nets without wires, so the design does not count as routed; the stage
-  # stops if it does.
-  if {[$block designIsRouted 0]} {
-    utl::error FLW 70 "ECO: the design counts as routed before repair; the repair would leave the placement estimates"
-  }
-  set estimated [eco_estimate_over_extraction $build/${eco_name}_before.spef $before $fed]
-  lassign [eco_figures] worst total hold
-  puts $report [format "placement estimate under the extraction, %d changed nets estimated: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    $estimated $worst $total $hold]
-  flush $report
-  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-  # Second pass on the nets that still miss: the first pass's own nets keep their estimates,
-  # so only nets over a limit on their extraction or on those estimates are buffered again
-  # (see eco_channel_wire_res). The kit's average wire is set back for the timing repair.
-  # The second pass's nets are estimated again on the average wire, since on run top-e7 they
-  # kept the channel wire into the timing repair.
-  set_wire_rc -signal -resistance $eco_channel_wire_res -capacitance $eco_channel_wire_cap
-  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-  set estimated [eco_average_wire $before $fed]
-  lassign [eco_figures] worst total hold
-  puts $report [format "slew and capacitance repaired, two passes, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-    $estimated $worst $total $hold]
-  flush $report
-  # Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
-  # repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
-  # the wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps
-  # of setup on those inputs. The second round repairs on the legalized places.
-  foreach round {1 2} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-      -skip_pin_swap -skip_buffer_removal
-    eco_repair_hold $before $fed
-    set moved [eco_legalize $before]
-    lassign [eco_figures] worst total hold
-    puts $report [format "round %d, legalized, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
-      $round $moved $worst $total $hold]
-    flush $report
-  }
-  # Take the wires off every net of a new, moved or resized cell
-  set touched [dict create]
-  foreach name $fed {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
-    }
-  }
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    if {![dict exists $before $name]} {
-      incr added
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts $report [format "repair: %d cells added, %d nets routed again" $added [dict size $touched]]
-  # Assign layers by resistance and slack, as the global routing stage does. Without the flag
-  # the incremental router assigned by congestion alone: on run top-e6, the ECO's new nets of
-  # 100 to 300 um by their pins ran 1.41 times that span with 30 % on M2 and 49 ohm per um of
-  # span, against 1.07, 11 % and 28 ohm/um for the stage's nets of that length. The worst
-  # setup path of run top-s2 ends in one of them: wire20730 to place10987, 120 um apart, took
-  # 249 um of wire, 140 um of it on M2.
-  # An overflow here is left to the detailed router, which routes every net afresh. In the
-  # second round of run top-e9, whose incremental router held no other net's usage, 496 nets
-  # left 1 overflow on M4 and the router stopped with GRT-0232.
-  global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets \
-    -allow_congestion
-  # Route every net again in detail on the new guides. With the untouched nets' wires kept, the
-  # router's track assignment took all 335,000 wires again, as in the routing stage, and its
-  # first pass had 2.1 million markers at 80 % (run top-e1, stopped there). With every wire
-  # taken off, the router starts as the routing stage did (run top-r3: 1 marker at its end).
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts $report "wires taken off for detailed routing: $rerouted nets"
-  global_connect
-  require_legal $build/reports/${eco_name}_legal.rpt
-  require_supply_pins
-  detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -or_seed 42 -verbose 1 \
-    -droute_end_iter $eco_route_passes
-  set markers [detailed_route_num_drvs]
-  puts $report "router markers after the ECO: $markers"
-  # Write the database before extraction, which drops the router's patches. The top-e3 layout
-  # was written after it with no patch, and sign-off found 30,191 M2 minimum-area markers.
-  write_db $build/$eco_name.odb
-  eco_extract ${eco_name}_after
-  lassign [eco_figures] worst total hold
-  puts $report [format "after: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
-  report_stage_timing $build/reports/${eco_name}_after_timing.rpt
-  report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_name}_after_electrical.rpt
-  set over [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/reports/${eco_name}_after_electrical.rpt]]]
-  puts $report "after: $over pins over their slew or capacitance limits (${eco_name}_after_electrical.rpt)"
-  report_flat_insertion $build/reports/${eco_name}_after_flat_clock.rpt
-  puts $report "after: [exec tail -1 $build/reports/${eco_name}_after_flat_clock.rpt]"
+# Repair slew and capacitance first. Sign-off on top-e3 found 1020 pins over the 320 ps slew
+# limit at SS (worst 524 ps) and 7 over their capacitance limits, since the ECO had repaired
+# timing alone.
+# repair_timing takes its parasitics from the detailed router on a routed design, which
+# would open a second incremental routing session inside this one. The removed and added
+# buffers leave nets without wires, so the design does not count as routed; the stage
+# stops if it does.
+if {[$block designIsRouted 0]} {
+  utl::error FLW 70 "ECO: the design counts as routed before repair; the repair would leave the placement estimates"
 }
+set estimated [eco_estimate_over_extraction $build/${eco_name}_before.spef $before $fed]
+lassign [eco_figures] worst total hold
+puts $report [format "placement estimate under the extraction, %d changed nets estimated: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $estimated $worst $total $hold]
+flush $report
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+# Second pass on the nets that still miss: the first pass's own nets keep their estimates,
+# so only nets over a limit on their extraction or on those estimates are buffered again
+# (see eco_channel_wire_res). The kit's average wire is set back for the timing repair.
+# The second pass's nets are estimated again on the average wire, since on run top-e7 they
+# kept the channel wire into the timing repair.
+set_wire_rc -signal -resistance $eco_channel_wire_res -capacitance $eco_channel_wire_cap
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+set estimated [eco_average_wire $before $fed]
+lassign [eco_figures] worst total hold
+puts $report [format "slew and capacitance repaired, two passes, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  $estimated $worst $total $hold]
+flush $report
+# Repair setup, then hold where the setup margin allows, and legalize, twice. Run top-e3
+# repaired hold first with setup violations allowed: chains of up to 7 hold buffers went onto
+# the wgt_data inputs, the legalizer moved them up to 18.5 um, and the routed top lost 57 ps
+# of setup on those inputs. The second round repairs on the legalized places.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_buffer_removal
+  eco_repair_hold $before $fed
+  set moved [eco_legalize $before]
+  lassign [eco_figures] worst total hold
+  puts $report [format "round %d, legalized, %d nets estimated again: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $round $moved $worst $total $hold]
+  flush $report
+}
+# Take the wires off every net of a new, moved or resized cell
+set touched [dict create]
+foreach name $fed {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {![dict exists $before $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report [format "repair: %d cells added, %d nets routed again" $added [dict size $touched]]
+# Assign layers by resistance and slack, as the global routing stage does. Without the flag
+# the incremental router assigned by congestion alone: on run top-e6, the ECO's new nets of
+# 100 to 300 um by their pins ran 1.41 times that span with 30 % on M2 and 49 ohm per um of
+# span, against 1.07, 11 % and 28 ohm/um for the stage's nets of that length. The worst
+# setup path of run top-s2 ends in one of them: wire20730 to place10987, 120 um apart, took
+# 249 um of wire, 140 um of it on M2.
+# An overflow here is left to the detailed router, which routes every net afresh. In the
+# second round of run top-e9, whose incremental router held no other net's usage, 496 nets
+# left 1 overflow on M4 and the router stopped with GRT-0232.
+global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets \
+  -allow_congestion
+# Route every net again in detail on the new guides. With the untouched nets' wires kept, the
+# router's track assignment took all 335,000 wires again, as in the routing stage, and its
+# first pass had 2.1 million markers at 80 % (run top-e1, stopped there). With every wire
+# taken off, the router starts as the routing stage did (run top-r3: 1 marker at its end).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts $report "wires taken off for detailed routing: $rerouted nets"
+global_connect
+require_legal $build/reports/${eco_name}_legal.rpt
+require_supply_pins
+detailed_route -output_drc $build/reports/${eco_name}_drc.rpt -or_seed 42 -verbose 1 \
+  -droute_end_iter $eco_route_passes
+set markers [detailed_route_num_drvs]
+puts $report "router markers after the ECO: $markers"
+# Write the database before extraction, which drops the router's patches. The top-e3 layout
+# was written after it with no patch, and sign-off found 30,191 M2 minimum-area markers.
+write_db $build/$eco_name.odb
+eco_extract ${eco_name}_after
+lassign [eco_figures] worst total hold
+puts $report [format "after: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (extracted, both corners)" $worst $total $hold]
+report_stage_timing $build/reports/${eco_name}_after_timing.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_name}_after_electrical.rpt
+set over [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/reports/${eco_name}_after_electrical.rpt]]]
+puts $report "after: $over pins over their slew or capacitance limits (${eco_name}_after_electrical.rpt)"
+report_flat_insertion $build/reports/${eco_name}_after_flat_clock.rpt
+puts $report "after: [exec tail -1 $build/reports/${eco_name}_after_flat_clock.rpt]"
 close $report
 puts [exec cat $build/reports/$eco_name.rpt]
