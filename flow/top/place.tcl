@@ -130,6 +130,29 @@ dict for {fence entry} $fences {
 }
 
 # Stitch the scan chains by location, each core chain through its tile
+# Place every other cell again around the fenced ones. The clamping moves a fence's members
+# into its box but leaves the unnamed logic between them and their ports or neighbours where
+# the first placement put it: on run top-e11 the inverter between u_readout.res_data[44]
+# (at y = 31 um, its port at y = 0) stood at y = 174 um, behind 340 um of wire and three
+# repair buffers, and the output path ran 581 ps where 475 ps were free (setup -106.8 ps
+# after the ECO's first round). The members hold their boxes as fixed cells meanwhile, once
+# legalized: clamped onto a box's edge they overlap, and the placer diverged (GPL-0305).
+detailed_placement
+set fenced {}
+dict for {fence insts} $members {
+  foreach inst $insts {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend fenced $inst
+    }
+  }
+}
+global_placement -timing_driven -density $place_density
+foreach inst $fenced {
+  $inst setPlacementStatus PLACED
+}
+puts "placed again around [llength $fenced] fenced cells"
+
 source flow/common/stitch.tcl
 stitch_top_chains $build/reports/5_place_chains.rpt
 
