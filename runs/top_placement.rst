@@ -337,3 +337,52 @@ minutes, and the power grid stage 13 to 17 minutes.
 Not run: timing repair at placement, hold, the FF corner, clock tree and
 routing. The tile's side of every boundary path rests on its placed abstract,
 so these figures are estimates.
+
+top-p8: every other cell placed again around the fences
+-------------------------------------------------------
+
+After the first round of ECO run top-e11 the worst setup path ran from
+``u_readout.res_data[44]`` to its port (-106.8 ps extracted), and the
+readout's output paths were the worst ten. The register stood at y = 31 um,
+31 um above its port, but the inverter between them, a cell of no fence,
+stood at y = 174 um, and the path went down and up again through three of the
+repair's buffers on about 340 um of wire. The placement stage had made this:
+the fences move their members into their boxes after global placement, and
+every cell outside a fence stays where the placer put it beside the members'
+first places.
+
+The placement stage now legalizes the clamped members, holds them as fixed
+cells, places every other cell globally again around them, and then frees the
+members for the rest of the stage. Without the legalization the placer
+diverged (GPL-0305), since members clamped onto a box's edge overlap.
+
+Measured from each ``res_data`` port back to its register, through every cell
+on the way (probe on the placed databases, cell centres, Manhattan distance):
+
+.. code-block:: text
+
+   before: res_data chains: 128, median 343.3 um, worst 413.3 um (res_data[0])
+   after:  res_data chains: 128, median 36.0 um, worst 56.8 um (res_data[63])
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before (the build of top-r4)
+     - top-p8
+   * - WNS at SS, ideal clocks (ps)
+     - -84.0
+     - -40.4
+   * - TNS at SS (ps)
+     - -1,935.0
+     - -218.4
+   * - design area
+     - 175,304 um2, 53 %
+     - 174,896 um2, 53 %
+   * - placement stage
+     - 281 s
+     - 486 s, 1.8 GB
+
+The worst path after placement is now ``u_act_buffer.access_set`` into the
+activation crossbar's registers (-40.4 ps). The same figures came from a side
+run at 2 threads and the build at 12 threads.
