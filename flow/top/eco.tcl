@@ -206,12 +206,64 @@ set eco_channel_wire_cap [expr {0.184542 * 1.41}]
 set eco_hold_wire_res 0.0120
 set eco_hold_wire_cap 0.160
 
-# Legalize only the new and resized cells: lock the others around the placer
+# A repair buffer that drives a cluster of loads from afar goes to its loads' median place.
+# repair_design cuts a long net at a wire length from its driver, so the last buffer of a chain
+# can stand tens of um from the loads that it drives. After the first round of run top-e11, 19
+# such nets fed 15 to 34 scan enable pins each from 42 to 116 um beyond their loads' median, and
+# routed they took 100 to 242 um of wire (net20822: 205 um, from M2 to M7, for 27 pins in a box
+# of 16 x 13 um, 50 um below its driver): 457 scan enable pins were over the 320 ps slew limit.
+# The net into a moved buffer grows instead; it has one load, and the second slew pass and the
+# timing repair see it. Clock nets, nets into hardened blocks and the ports' buffers stay.
+set eco_gather_loads 8
+set eco_gather_distance 15.0
+proc eco_gather_buffers {} {
+  global eco_gather_loads eco_gather_distance
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set output [$inst findITerm Y]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK ANALOG} || [llength [$net getBTerms]] > 0
+        || [llength [[$input getNet] getBTerms]] > 0} continue
+    set xs {}
+    set ys {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocked 1
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$clocked || [llength $xs] < $eco_gather_loads} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set x [lindex $xs $middle]
+    set y [lindex $ys $middle]
+    lassign [$inst getLocation] x0 y0
+    if {(abs($x - $x0) + abs($y - $y0)) / double($dbu) <= $eco_gather_distance} continue
+    $inst setLocation $x $y
+    lappend moved $inst
+  }
+  return $moved
+}
+
+# Legalize only the new, moved and resized cells: lock the others around the placer
 proc eco_legalize {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -500,6 +552,9 @@ puts $report [format "placement estimate under the extraction, %d changed nets e
   $estimated $worst $total $hold]
 flush $report
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+set gathered [eco_gather_buffers]
+eco_estimate_nets [eco_signal_nets $gathered]
+puts $report "buffers moved to their loads: [llength $gathered]"
 # Second pass on the nets that still miss: the first pass's own nets keep their estimates,
 # so only nets over a limit on their extraction or on those estimates are buffered again
 # (see eco_channel_wire_res). The kit's average wire is set back for the timing repair.
