@@ -500,7 +500,37 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - -26.3 extracted before repair
      - not run
      - not run
-     - 24 tile and 5 sink delay buffers; repair on estimates +24.8 ps setup, +12.0 ps hold; in detailed routing when recorded
+     - 24 tile and 5 sink delay buffers; repair on estimates +24.8 ps setup, +12.0 ps hold; the fourth start ended with the session in its detailed routing, and wrote no database
+     - :doc:`top_route`
+   * - top-e11
+     - ``wce_top``
+     - ECO on top-r4, first round routed (1 h 45 min, 38.7 GB); the second round stopped in its global routing for run top-p8
+     - -106.8 extracted (``res_data[44]`` to its port)
+     - -651.6 extracted
+     - +1.2 extracted
+     - not read
+     - 0 router markers
+     - 635 pins over the slew limit (457 of them scan enable pins); flat estimate 481.2 to 563.1 ps, spread 81.9 ps
+     - :doc:`top_route`
+   * - top-p8
+     - ``wce_top``
+     - placement, with every unfenced cell placed again around the fences (8 min at 12 threads)
+     - -40.4 (before: -84.0)
+     - -218.4 (before: -1,935.0)
+     - not run
+     - not run
+     - not run
+     - 174,896 um2, 53 %; ``res_data`` chains from register to port: median 36.0 um (before: 343.3 um)
+     - :doc:`top_placement`
+   * - top-c7
+     - ``wce_top``
+     - clock tree on top-p8, with the trunk of top-c6b
+     - +10.2 after repair (-103.1 before)
+     - 0.0
+     - not read
+     - not run
+     - not run
+     - flat estimate 483.5 to 565.3 ps (spread 81.8 ps), tile pins 386.4 to 405.2 ps on estimates
      - :doc:`top_route`
    * - flat-e9
      - both
