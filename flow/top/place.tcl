@@ -52,7 +52,7 @@ if {[llength $result_pins] != 130} {
 set result_west [expr {[tcl::mathfunc::min {*}$result_pins] - $tile_channel}]
 set result_east [expr {[tcl::mathfunc::max {*}$result_pins] + $tile_channel}]
 dict set fences result_band [list [list $result_west $core_bottom $result_east [expr {$sram_bottom - $macro_halo}]] \
-  {u_readout.res_ u_readout.g_slot u_readout.u_gate_head u_readout.stored_q u_readout.read_slot_q u_readout.write_slot_q u_readout.sent_q}]
+  {u_readout.res_ u_readout.g_slot u_readout.u_gate_head u_readout.stored_q u_readout.read_slot_q u_readout.write_slot_q u_readout.sent_q} spread]
 set foot_top [expr {[lindex [bounds u_tile_01] 1] - $tile_channel / 2}]
 dict set fences spine_foot [list [list [expr {$spine_left - $tile_width}] [expr {$sram_top + $macro_halo}] [expr {$spine_right + $tile_width}] $foot_top] \
   {u_sequencer. u_act_buffer.u_aligner. u_readout. u_distribution.weight_root u_distribution.u_gate_root u_reset_pipeline.}]
@@ -108,28 +108,55 @@ while {[llength $front]} {
 dict lappend members result_band {*}$ready_cone
 puts "fence result_band takes [llength $ready_cone] cells between res_ready and its registers"
 
-# Move every member that the placer left outside its fence to the nearest point inside it.
+# Move every member that the placer left outside its fence into it (see below).
 # The placer's own regions diverged on these nearly empty fences (GPL-0307), so the fences are
 # applied to its result, and legalization and repair follow.
+set spread [dict create]
 dict for {fence entry} $fences {
   if {![dict exists $members $fence]} {
     utl::error FLW 15 "fence $fence holds no cells"
   }
   lassign [lmap value [lindex $entry 0] {expr {round($value * $dbu)}}] x0 y0 x1 y1
   set moved 0
+  # A member outside its box goes to the box's nearest point. The result band's members all
+  # start outside it, and there they piled up on its edge: in run top-r5 they filled two 10 um
+  # bins to 98 and 99 % of their area, and detailed routing stayed at 86 markers from its 15th
+  # pass on, at about 10 minutes a pass. A fence marked "spread" takes its outside members over
+  # the whole box instead, in the order of their places, by rank in x and in y. Spread, the
+  # spine rows' registers lost their nearness to the tiles that feed them (a trial: the stall
+  # register of row 3 at -96.6 ps against -25.8 ps clamped), so they stay clamped.
+  set outside {}
   foreach inst [dict get $members $fence] {
     set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
-    set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
-    if {$x != [$box xMin] || $y != [$box yMin]} {
-      $inst setLocation $x $y
-      incr moved
+    if {[lindex $entry 2] ne "spread"} {
+      set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
+      set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
+      if {$x != [$box xMin] || $y != [$box yMin]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    } elseif {[$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1} {
+      lappend outside [list $inst [$box xMin] [$box yMin]]
     }
+  }
+  set count [llength $outside]
+  set rank 0
+  foreach item [lsort -integer -index 1 $outside] {
+    set inst [lindex $item 0]
+    dict set spread $inst x [expr {$x0 + round(($rank + 0.5) / $count * ($x1 - $x0 - [[$inst getBBox] getDX]))}]
+    incr rank
+  }
+  set rank 0
+  foreach item [lsort -integer -index 2 $outside] {
+    set inst [lindex $item 0]
+    $inst setLocation [dict get $spread $inst x] \
+      [expr {$y0 + round(($rank + 0.5) / $count * ($y1 - $y0 - [[$inst getBBox] getDY]))}]
+    incr rank
+    incr moved
   }
   puts [format "fence %-12s %5d cells, %5d moved in" $fence [llength [dict get $members $fence]] $moved]
 }
 
-# Stitch the scan chains by location, each core chain through its tile
 # Place every other cell again around the fenced ones. The clamping moves a fence's members
 # into its box but leaves the unnamed logic between them and their ports or neighbours where
 # the first placement put it: on run top-e11 the inverter between u_readout.res_data[44]
@@ -153,6 +180,7 @@ foreach inst $fenced {
 }
 puts "placed again around [llength $fenced] fenced cells"
 
+# Stitch the scan chains by location, each core chain through its tile
 source flow/common/stitch.tcl
 stitch_top_chains $build/reports/5_place_chains.rpt
 
