@@ -386,3 +386,51 @@ on the way (probe on the placed databases, cell centres, Manhattan distance):
 The worst path after placement is now ``u_act_buffer.access_set`` into the
 activation crossbar's registers (-40.4 ps). The same figures came from a side
 run at 2 threads and the build at 12 threads.
+
+top-p9: the result band's members spread over the band
+-------------------------------------------------------
+
+The detailed routing of top-p8's layout (run top-r5) did not converge, with
+its markers where the result band's registers were clamped onto the band's
+upper edge: two 10 um bins held cells over 98 and 99 % of their area. The
+band's members now go over the whole band, in the order of their places,
+by rank in x and in y; the other fences keep the clamping. Side runs at
+2 threads, from the same scan netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-p8 (clamped)
+     - every fence spread
+     - top-p9 (band spread)
+   * - 10 um bins over 70 / 80 / 90 % of their area
+     - 2 / 2 / 1 (93 and 84 %; 98 and 99 % at global routing)
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - ``res_data`` chains, median and worst
+     - 36.0 um, 56.8 um
+     - 27.6 um, 63.6 um
+     - 27.9 um, 63.6 um
+   * - WNS at SS, ideal clocks (ps)
+     - -40.4
+     - -96.6
+     - -109.4
+   * - TNS at SS (ps)
+     - -218.4
+     - -190.8
+     - -196.5
+   * - worst paths
+     - ``access_set`` into the crossbar; ``u_tile_00`` into ``stall_row[3]`` -25.8 ps
+     - ``u_tile_00`` into ``stall_row[3]`` -96.6 ps; ``u_tile_33/scan_out[1]`` into ``res_data[62]``'s scan input -43.5 ps
+     - ``u_tile_33/scan_out[1]`` into ``res_data[63]``'s scan input -109.4 ps; ``u_tile_23/scan_out[1]`` into the band -34.9 ps
+
+Spread, the spine rows' members lost their nearness to the tiles that feed
+them, so only the band is spread. Top-p9 has a new weakness: the chain
+stitching, which shares the core flops out along a curve after the fences
+are applied, now gives two tile chains of the top row a first flop in the
+band, and their hops from the tile's scan output (five BUFx12f, about
+600 ps of wire) miss setup in the flow's timing, which leaves the scan
+enable free. Buffering cannot mend such a hop; the stitching has to. The
+build of top-p9 (run top-r6) was started to see whether detailed routing
+converges on the spread band.
