@@ -532,6 +532,26 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - flat estimate 483.5 to 565.3 ps (spread 81.8 ps), tile pins 386.4 to 405.2 ps on estimates
      - :doc:`top_route`
+   * - top-r5
+     - ``wce_top``
+     - global routing (687 s) and detailed routing of top-c7; stopped after 19 passes (2 h 12 min, 32.3 GB), no database
+     - -10.4 at global routing
+     - -11.2 at global routing
+     - -9.4 at global routing
+     - 26 gcells over by 1
+     - 71 router markers when stopped (86 from the 15th to the 17th pass)
+     - 1,107,047 um of wire (top-r4: 1,559,897 um); result band bins at 98 and 99 % of their area
+     - :doc:`top_route`
+   * - top-p9
+     - ``wce_top``
+     - placement with the result band's members spread over the band (side run, 2 threads)
+     - -109.4 (scan hop from ``u_tile_33`` into the band)
+     - -196.5
+     - not run
+     - not run
+     - not run
+     - no 10 um bin over 70 %; ``res_data`` chains median 27.9 um; run top-r6 builds it, started at this record
+     - :doc:`top_placement`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)

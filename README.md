@@ -23,8 +23,9 @@ Both open items sit on nets that the ECO's second round routed again and the
 detailed router took round; the ECO now routes every net globally before its
 incremental routing, which has not yet run as a whole. The tile's flow now
 builds the project's own clock tree (trial tile-c28: the tile's clock tree
-paths 111.1 to 160.1 ps against 141.2 to 199.0), and the top has not yet
-been built on that tile.
+paths 111.1 to 160.1 ps against 141.2 to 199.0, SIGNOFF PASS in run
+tile-s2). The top is being rebuilt on that tile with a new placement of its
+fenced logic (see Status); no sign-off run has been made on it yet.
 
 ## Targets and measured results
 
@@ -40,7 +41,7 @@ been built on that tile.
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
 | clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps); on the new trunk, top-r4's extraction gives sinks up to 564.2 ps and tile pins at 351.0 to 371.5 ps; flat timing script on top-e9 (stock-tree tile, old trunk): 633.3 ps at SS, not met | tile-s2, top-r4, flat-e9 |
-| clock skew | 100 ps | tile 45 ps (sign-off); on top-r4's extraction 112.0 ps before the ECO's padding, 84.0 ps after it before routing; flat 96.2 ps at SS on top-e9's views | tile-r2, top-r4, flat-e9 |
+| clock skew | 100 ps | tile 45 ps (sign-off); on top-r4's extraction 112.0 ps before the ECO's padding, 81.9 ps after the padded round's routing (estimate with the tile's view); flat 96.2 ps at SS on top-e9's views | tile-r2, top-r4, top-e11, flat-e9 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +71.9 ps at SS (u_tile_30), hold +110.9 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e9 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s3 |
 | power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s3 |
@@ -189,10 +190,30 @@ writes its database and reports under `build/`.
   to 371.5 ps, under the plan's 380 ps, and the sinks span 452.1 to 564.2 ps,
   112.0 ps against the 100 ps skew limit, because the gated trees' own leaves
   spread by up to 49 ps. The ECO now delays every sink more than 85 ps
-  before the latest (24 delay buffers for the tiles, 5 for the early sinks
-  on top-r4: 480.1 to 564.2 ps before its routing). The ECO's first round on
-  top-r4 (run top-e10) was running when this was written, with the second
-  round, the final stage, sign-off and the flat timing still to come.
+  before the latest (24 delay buffers for the tiles, 5 for the early sinks).
+  After the first round's routing (run top-e11) the sinks span 481.2 to
+  563.1 ps (81.9 ps), but setup reads -106.8 ps at the `res_data` outputs
+  and 635 pins are over the slew limit, 457 of them scan enable pins.
+- Both misses came from placement and repair, not from the ECO's routing.
+  The fences move their registers into their boxes after global placement
+  and left the unfenced logic behind: the inverter between `res_data[44]`
+  and its port stood 140 um away. The placement stage now places every
+  unfenced cell again around the fenced ones (run top-p8: `res_data` chains
+  from a median of 343.3 um to 36.0 um, placement WNS -84.0 to -40.4 ps,
+  global routing TNS -357.4 to -11.2 ps, a third of the time, and 29 % less
+  wire). The ECO now moves a repair buffer that drives 8 or more loads from
+  over 15 um away to its loads (183 buffers on top-e11's layout, 116 of them
+  on scan enable nets, whose routed nets were 100 to 242 um long), and
+  decides a round with nothing to repair before its global routing.
+- Detailed routing of top-p8's layout (run top-r5) did not converge (71
+  markers after 19 passes), because the result band's registers piled up on
+  the band's edge (two 10 um bins at 98 and 99 % of their area). The band's
+  members are now spread over it (trial top-p9: no bin over 70 %), but the
+  chain stitching then gives two top-row tile chains a first flop in the
+  band, a hop that misses setup by up to 109.4 ps in the flow's timing and
+  needs a change in the stitching. Run top-r6 builds top-p9 to see whether
+  detailed routing converges; the ECO rounds, the final stage, sign-off and
+  the flat timing on the new tile are still to come.
 - `make signoff` from a clean checkout has not been run through the top. Run
   clean-1, from a clean clone of the commit that switched the tile to its own
   clock tree, rebuilt the tile to tile-c28's figures exactly and built the top
