@@ -552,6 +552,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - no 10 um bin over 70 %; ``res_data`` chains median 27.9 um; run top-r6 builds it, started at this record
      - :doc:`top_placement`
+   * - top-r6
+     - ``wce_top``
+     - tree, global routing (663 s) and detailed routing (55 min, 12 threads, 33.0 GB) of top-p9
+     - -1.3 at global routing (-51.8 after the tree)
+     - -1.3 at global routing
+     - -15.1 at global routing
+     - 26 gcells over by 1
+     - 0 router markers after 8 passes
+     - 1,101,900 um of wire; flat estimate 497.9 to 584.3 ps at global routing
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)
