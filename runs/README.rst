@@ -562,6 +562,26 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers after 8 passes
      - 1,101,900 um of wire; flat estimate 497.9 to 584.3 ps at global routing
      - :doc:`top_route`
+   * - top-e12
+     - ``wce_top``
+     - the ECO's two rounds (4,359 s and 3,904 s, 36.9 GB), final stage and GDS on top-r6
+     - -15.7 extracted (round 1: -63.1)
+     - -15.7
+     - -12.0 at SS
+     - not read
+     - 0 router markers after each round
+     - 96 pins over slew or capacitance limits (round 1: 92; top-e11: 635); flat estimate 480.5 to 563.6 ps, spread 83.1 ps
+     - :doc:`top_route`
+   * - top-s4
+     - ``wce_top``
+     - sign-off run on top-e12's layout (2 h 3 min)
+     - -17.7 (1 endpoint, scan input of ``u_tile_03``)
+     - -17.7
+     - -10.2 SS, -0.7 FF
+     - 0
+     - none judged; routing and lvs clean
+     - SIGNOFF FAIL: clocks (1 pin at 69.6 ps at TT), open slack and electrical (86 slew pins, 1 capacitance pin); IR drop 1.08 %, 249.7 mW
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)
