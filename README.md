@@ -10,29 +10,23 @@ top level (`wce_top`) with ten SRAM macros.
 ![Routed top level, the metal layers of run top-e9's GDS](runs/top_final.png)
 
 The design is not signed off. The tile (`wce_tile`) passes every check of a
-whole sign-off run (run tile-s1, with the bench as it now stands). The top
-(`wce_top`) is built on that tile's views with a clock trunk of the project's
-own, routed in detail and repaired by two rounds of an ECO on the extracted
-top (runs top-e8 and top-e9, no router marker). Its last whole sign-off run
-(run top-s3, on top-e9) leaves two checks open: `slack` (output setup
--40.0 ps at 2 of 197 `res_data` outputs; every other setup and hold item
-passes, hold +4.1 ps) and `electrical` (283 pins over the slew limit at SS,
-nearly all on 10 scan enable nets: 282 of the ECO's own count of 289). Routing, DRC, LVS, IR drop and every
-other check pass. `signoff/pending` lists each open item with its figure.
-Both open items sit on nets that the ECO's second round routed again and the
-detailed router took round; the ECO now routes every net globally before its
-incremental routing, which has not yet run as a whole. The tile's flow now
-builds the project's own clock tree (trial tile-c28: the tile's clock tree
-paths 111.1 to 160.1 ps against 141.2 to 199.0, SIGNOFF PASS in run
-tile-s2). The top is being rebuilt on that tile with a new placement of its
-fenced logic (see Status); no sign-off run has been made on it yet.
+whole sign-off run with the flow's own clock tree (run tile-s2, SIGNOFF
+PASS). The top (`wce_top`) is built on that tile's views with a clock trunk
+of the project's own, routed in detail with no router marker and repaired by
+two rounds of an ECO on the extracted top (run top-e12). Its last whole
+sign-off run (run top-s4) fails one check and leaves two open: `clocks` (one
+register clock pin at 69.6 ps of slew at TT against 60 ps), `slack` (setup
+-17.7 ps at one scan input of a tile, hold -10.2 ps at SS at 5 endpoints and
+-0.7 ps at FF) and `electrical` (86 pins over the slew limit at SS, 1 over its
+capacitance limit). Routing, DRC, LVS, IR drop and every other check pass.
+`signoff/pending` lists each item with its figure and cause.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s2, tile-r2 |
-| core clock, top | as above | sign-off on top-e9 (two ECO rounds): output setup -40.0 ps at 2 of 197 `res_data` outputs, every other setup item met, hold +4.1 ps; not met (top-s2 on top-e6: -55.4 ps at 19 endpoints and -51.2 ps at 8 outputs) | top-s3, top-s2 |
+| core clock, top | as above | sign-off on top-e12 (two ECO rounds): setup -17.7 ps at 1 endpoint (`scan_in[6]` into a tile's scan input), outputs met; hold -10.2 ps at SS at 5 endpoints, -0.7 ps at FF; not met (top-s3 on top-e9: outputs -40.0 ps, hold +4.1 ps) | top-s4, top-s3 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -43,8 +37,8 @@ fenced logic (see Status); no sign-off run has been made on it yet.
 | clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps); on the new trunk, top-r4's extraction gives sinks up to 564.2 ps and tile pins at 351.0 to 371.5 ps; flat timing script on top-e9 (stock-tree tile, old trunk): 633.3 ps at SS, not met | tile-s2, top-r4, flat-e9 |
 | clock skew | 100 ps | tile 45 ps (sign-off); on top-r4's extraction 112.0 ps before the ECO's padding, 81.9 ps after the padded round's routing (estimate with the tile's view); flat 96.2 ps at SS on top-e9's views | tile-r2, top-r4, top-e11, flat-e9 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +71.9 ps at SS (u_tile_30), hold +110.9 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e9 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.12 % (7.8 mV) | tile-r2, top-s3 |
-| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 259.7 mW with each tile at its own 10.35 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s3 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s4 |
+| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.7 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s4 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -211,9 +205,21 @@ writes its database and reports under `build/`.
   members are now spread over it (trial top-p9: no bin over 70 %), but the
   chain stitching then gives two top-row tile chains a first flop in the
   band, a hop that misses setup by up to 109.4 ps in the flow's timing and
-  needs a change in the stitching. Run top-r6 builds top-p9 to see whether
-  detailed routing converges; the ECO rounds, the final stage, sign-off and
-  the flat timing on the new tile are still to come.
+  needs a change in the stitching (not made; global routing repaired that
+  path, and sign-off times scan inputs in shift mode at 10 ns). Run top-r6
+  built top-p9: global routing at WNS -1.3 ps, and detailed routing with no
+  marker after 8 passes in 55 min.
+- The ECO's two rounds on top-r6 (run top-e12) ended with no router marker,
+  WNS -15.7 ps, hold -12.0 ps, 96 pins over slew or capacitance limits
+  (top-e11: 635) and a clock spread of 83.1 ps on estimates. Sign-off on it
+  (run top-s4) is described at the top of this file. The slew and timing
+  misses move from round to round: each round takes every wire off and
+  routes every net again, and nets that it did not repair come back on other
+  layers (`tile_results[52]`: 40.5 um on M2 after the first round, 141.8 um
+  after the second, for the same 202 um of wire). The clock pin slew comes
+  from the tree builder, which gave the aligner's gated clock leaves of up
+  to 130 um against its 40 um cluster diameter. Neither is changed in the
+  flow yet.
 - `make signoff` from a clean checkout has not been run through the top. Run
   clean-1, from a clean clone of the commit that switched the tile to its own
   clock tree, rebuilt the tile to tile-c28's figures exactly and built the top
