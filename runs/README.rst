@@ -582,6 +582,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - SIGNOFF FAIL: clocks (1 pin at 69.6 ps at TT), open slack and electrical (86 slew pins, 1 capacitance pin); IR drop 1.08 %, 249.7 mW
      - :doc:`top_route`
+   * - flat-e12
+     - both
+     - flat timing on top-e12's final views with the tile's (tile with its own clock tree)
+     - +5.2 flat
+     - 0.0 flat
+     - +12.4 SS, +10.9 FF; shift +13.9 SS, +4.9 FF
+     - not run
+     - not run
+     - FLAT TIMING PASS; clock 480.5 to 576.1 ps at SS, skew 95.5 ps; stall +155.3 ps setup, +104.7 ps hold at worst
+     - :doc:`top_route`
    * - flat-e9
      - both
      - flat timing on top-e9's final views with the tile's (stock-tree tile)

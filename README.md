@@ -33,10 +33,10 @@ capacitance limit). Routing, DRC, LVS, IR drop and every other check pass.
 | results | bit-exact to the model, stalls at random cycles | all bench runs pass | sign-off `bench` |
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
-| SLVT share | at most 32 % of cells per level | tile 18.2 %, top 4.1 % placed | tile-r1, top-p7 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps); on the new trunk, top-r4's extraction gives sinks up to 564.2 ps and tile pins at 351.0 to 371.5 ps; flat timing script on top-e9 (stock-tree tile, old trunk): 633.3 ps at SS, not met | tile-s2, top-r4, flat-e9 |
-| clock skew | 100 ps | tile 45 ps (sign-off); on top-r4's extraction 112.0 ps before the ECO's padding, 81.9 ps after the padded round's routing (estimate with the tile's view); flat 96.2 ps at SS on top-e9's views | tile-r2, top-r4, top-e11, flat-e9 |
-| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +71.9 ps at SS (u_tile_30), hold +110.9 ps at FF (u_tile_10), every tile positive; the flat run as a whole fails | flat-e9 |
+| SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 35,257 cells routed (`scripts/vt_share.tcl` on top-e12's final database) | tile-r1, top-e12 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e12's final views: 480.5 to 576.1 ps at SS over 76,601 sinks, met; tile pins 349.8 to 371.3 ps on top-r6's extraction (ECO report); the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e12, top-e12, tile-s2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 95.5 ps at SS and 94.6 ps at FF on top-e12's final views, met; sign-off's own figure at the top 65.1 ps | tile-r2, flat-e12, top-s4 |
+| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +155.3 ps at SS, hold +104.7 ps at FF at worst, every tile positive; the flat run passes | flat-e12 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s4 |
 | power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.7 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s4 |
 
@@ -237,8 +237,12 @@ writes its database and reports under `build/`.
   reaches 633.9 ps. On top-e9 (run flat-e9): functional hold met, setup
   -32.5 ps on the same scan input, shift hold -6.4 ps at SS and -0.2 ps at
   FF, the clock up to 633.3 ps with 96.2 ps of skew, and the stall +71.9 ps
-  of setup and +110.9 ps of hold at worst; `runs/stall_slack.rst` now comes
-  from that run.
+  of setup and +110.9 ps of hold at worst. On top-e12, with the tile's own
+  clock tree (run flat-e12), the flat timing passes: setup +5.2 ps at SS,
+  hold +12.4 ps at SS and +10.9 ps at FF in function and +13.9 ps and
+  +4.9 ps in shift, the clock at 480.5 to 576.1 ps at SS with 95.5 ps of
+  skew, and the stall +155.3 ps of setup and +104.7 ps of hold at worst;
+  `runs/stall_slack.rst` now comes from that run.
 - The scan shift simulation passes on the routed netlists of top-e6 and the
   tile (33 and 2 chains, run flat-e6), once the script left the routed top's
   five million unconnected fill and tap cells out of the Verilator compile.
