@@ -7,7 +7,7 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Routed top level, the metal layers of run top-e9's GDS](runs/top_final.png)
+![Routed top level, the metal layers of run top-e12's GDS](runs/top_final.png)
 
 The design is not signed off. The tile (`wce_tile`) passes every check of a
 whole sign-off run with the flow's own clock tree (run tile-s2, SIGNOFF
