@@ -246,6 +246,10 @@ writes its database and reports under `build/`.
 - The scan shift simulation passes on the routed netlists of top-e6 and the
   tile (33 and 2 chains, run flat-e6), once the script left the routed top's
   five million unconnected fill and tap cells out of the Verilator compile.
+  On top-e12 and the tile with its own clock tree it first failed, because
+  that tree uses clock gates of six sizes that had no model; with models of
+  every ICG size (the kit's Liberty gives all ten the same state table) it
+  passes on all 33 top chains and both tile chains.
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
