@@ -3,8 +3,10 @@
 # The top's repair runs at the clock tree stage on placement estimates (global routing reruns
 # the router per move at this size, see the global routing stage). This stage reads the routed
 # top with extracted parasitics at both corners, and where setup or hold misses remain it
-# repairs them, legalizes only the new and resized cells, takes the wires off every net whose
-# pins were touched and routes those again. A routed top that meets both is passed on as it is.
+# repairs them and legalizes only the new and resized cells. The nets whose pins were touched
+# get new global routing guides, every other net keeps its guides from before the ECO, and the
+# detailed router routes every net again on them. A routed top that meets both is passed on as
+# it is.
 
 source flow/common/stage.tcl
 source flow/top/settings.tcl
@@ -116,6 +118,107 @@ proc eco_pad_early_sinks {report} {
   puts $out "delay buffers added: $added"
   close $out
   return $added
+}
+
+# Register clock pins over this slew (ps) at SS on the ECO's extraction get a leaf buffer of
+# their own. Sign-off judges clock pin slew at TT against 60 ps. On run top-s4 it found one pin
+# over, u_act_buffer.u_aligner.read_rows[33] at 69.6 ps: the tree builder had hung that register
+# on a leaf (BUFx8, 12 registers) whose others stood 68 to 127 um west of it, against its
+# cluster diameter of 40 um. On the ECO's extraction of run top-r6 that pin read 90.7 ps at SS,
+# and four others of the aligner's gated clock 85.9 ps; every other register pin read 69.9 ps or
+# less. At the one pin over, TT read 0.77 of the ECO's SS, so 75 ps stands for about 58 ps at TT.
+set eco_clock_slew 75.0
+# Registers of the same leaf within this distance (um) of a pin over the slew go with it
+set eco_clock_group 20.0
+set eco_clock_split_buffer BUFx4_ASAP7_75t_L
+proc eco_split_clock_leaves {report} {
+  global eco_clock_slew eco_clock_group eco_clock_split_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$eco_clock_group * $dbu}]
+  set over [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $eco_clock_slew} continue
+    dict lappend over [[$iterm getNet] getName] [list $iterm $slew]
+  }
+  set out [open $report w]
+  puts $out [format "register clock pins over %.1f ps at SS: %d, on %d leaf nets" $eco_clock_slew \
+    [llength [concat {*}[dict values $over]]] [dict size $over]]
+  # Registers to move: each pin over, and the registers of its leaf near it. Registers of leaves
+  # of one parent net that stand within the distance of each other share a new buffer.
+  set nets {}
+  set clusters {}
+  dict for {name entries} $over {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set input [$driver findITerm A]
+    if {![string match BUF* [[$driver getMaster] getName]] || $input eq "NULL"} {
+      utl::error FLW 72 "ECO: clock net $name over the slew limit is not driven by a buffer"
+    }
+    set parent [$input getNet]
+    lappend nets $name [$parent getName]
+    set points [lmap entry $entries {[lindex $entry 0] getInst}]
+    set loads 0
+    set moving {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      lassign [[$iterm getInst] getLocation] x y
+      foreach inst $points {
+        lassign [$inst getLocation] px py
+        if {abs($x - $px) + abs($y - $py) <= $limit} {
+          lappend moving $iterm
+          break
+        }
+      }
+    }
+    if {[llength $moving] == $loads} {
+      utl::error FLW 73 "ECO: every register of clock net $name is over the slew limit; the leaf needs a stronger driver, not a split"
+    }
+    set worst [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 1}]]
+    puts $out [format "  %s (%s, %d registers): %d pins over, worst %.1f ps, %d registers move" \
+      $name [[$driver getMaster] getName] $loads [llength $entries] $worst [llength $moving]]
+    foreach iterm $moving {
+      lassign [[$iterm getInst] getLocation] x y
+      set joined 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex $clusters $i] cparent cx cy members
+        if {$cparent eq $parent && abs($x - $cx) + abs($y - $cy) <= $limit} {
+          lset clusters $i 3 [concat $members [list $iterm]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend clusters [list $parent $x $y [list $iterm]]
+      }
+    }
+  }
+  set index 0
+  foreach cluster $clusters {
+    lassign $cluster parent - - members
+    set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
+    while {[$block findInst clkbuf_split_$index] ne "NULL" || [$block findNet clknet_split_$index] ne "NULL"} {
+      incr index
+    }
+    set new [make_clock_net clknet_split_$index]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    make_clock_cell clkbuf_split_$index $eco_clock_split_buffer $x $y $parent $new
+    lappend nets [$new getName]
+    puts $out [format "  clkbuf_split_%d (%s) at (%.1f, %.1f) um on %s: %d registers" \
+      $index $eco_clock_split_buffer $x $y [$parent getName] [llength $members]]
+  }
+  close $out
+  return [lsort -unique $nets]
 }
 
 # Buffers and inverters whose output drives nothing are left from the placement's repair.
@@ -419,6 +522,54 @@ proc eco_repair_hold {before fed} {
   eco_average_wire $before $fed
 }
 
+# Global routing guides of every net, as the detailed router reads them from the database
+proc eco_save_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] > 0} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+
+# Give every net that the repair left alone its guides from before the ECO again. The ECO's
+# global routing of every net lays new guides, and the detailed router follows them: in run
+# top-e12, nets that neither round changed came back on other layers and detours, 40 of the 86
+# pins that sign-off run top-s4 found over the slew limit were under 160 ps on the extraction
+# that the second round repaired from (tile_results[52]: 40.5 um of its 202.7 um on M2 after
+# the first round, 141.8 um after the second), and the path from scan_in[6] into u_tile_03 went
+# from +23.5 ps to -15.7 ps. The stage's own global routing is kept for its usage, under which
+# the incremental router lays the guides of the changed nets.
+proc eco_restore_guides {saved touched} {
+  set block [ord::get_db_block]
+  set restored 0
+  set count 0
+  dict for {name guides} $saved {
+    if {[dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry layer via_layer x0 y0 x1 y1 congested jumper term
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+      incr count
+    }
+    incr restored
+  }
+  return [list $restored $count]
+}
+
 proc eco_figures {} {
   return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -458,6 +609,9 @@ foreach inst [$block getInsts] {
 # Balance the clock on the extraction, before any wire comes off. Once the wires are off, the
 # timer falls back to the global routes' estimate: in the first start of run top-e10 the tile
 # pins then read 402 to 420 ps instead of 351 to 372 ps, and the tiles got no delay buffer.
+set split_nets [eco_split_clock_leaves $build/reports/${eco_name}_clock_slew.rpt]
+set split [expr {[llength $split_nets] > 0}]
+puts $report "clock leaves split: [exec head -1 $build/reports/${eco_name}_clock_slew.rpt]"
 set balanced [eco_balance_tiles $build/reports/${eco_name}_balance.rpt]
 puts $report "tile clock balance: $balanced delay buffers"
 set padded [eco_pad_early_sinks $build/reports/${eco_name}_skew.rpt]
@@ -470,7 +624,7 @@ puts $report "nets renamed apart from the delay buffers: [rename_instance_named_
 # Only the new cells move. Their nets are estimated with the repair's other changed nets below,
 # because a net estimate ahead of the first estimate_parasitics crashes this OpenROAD (signal 11
 # in EstimateParasitics::computeAverageCutResistance, third start of top-e10).
-if {$balanced > 0 || $padded > 0} {
+if {$balanced > 0 || $padded > 0 || $split} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -494,7 +648,7 @@ set over_before [llength [regexp -all -inline -line {VIOLATED} [exec cat $build/
 puts $report "before: $over_before pins over their slew or capacitance limits (${eco_name}_before_electrical.rpt)"
 set unloaded_before [count_unloaded_buffers]
 puts $report "before: $unloaded_before buffers without a load"
-if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $padded == 0 && $over_before == 0 && $unloaded_before == 0} {
+if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $padded == 0 && !$split && $over_before == 0 && $unloaded_before == 0} {
   # The extraction above dropped the routing stage's patches, so the routed database goes on as
   # it is, and the final stage renames its nets
   puts $report "no repair: setup, hold, slew, capacitance and the clock's spread are met"
@@ -516,6 +670,8 @@ if {$worst >= 0 && $hold >= 0 && $balanced == 0 && $padded == 0 && $over_before 
 # routes every net afresh in any case, and the extraction above has been read. Taking the wires
 # off also keeps the design from counting as routed (see FLW 70 below). On top-e9's layout this
 # routing took 21 min 41 s at 4 threads and ended with no overflow at 9.1 % usage.
+set saved_guides [eco_save_guides]
+puts $report "guides saved before global routing: [dict size $saved_guides] nets"
 set unwired 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -531,8 +687,10 @@ global_route -resistance_aware -critical_nets_percentage $eco_critical_nets \
   -congestion_report_file $build/reports/${eco_name}_congestion.rpt
 global_route -start_incremental
 lassign [remove_unloaded_buffers] unloaded fed
+# The nets that a clock leaf split changed, the old leaf's among them, count as touched
+set fed [lsort -unique [concat $fed $split_nets]]
 puts $report "unloaded buffers removed: $unloaded"
-if {$balanced > 0 || $padded > 0 || $unloaded > 0} {
+if {$balanced > 0 || $padded > 0 || $split || $unloaded > 0} {
   lassign [eco_figures] worst total hold
 }
 
@@ -620,7 +778,10 @@ puts $report [format "repair: %d cells added, %d nets routed again" $added [dict
 # left 1 overflow on M4 and the router stopped with GRT-0232.
 global_route -end_incremental -resistance_aware -critical_nets_percentage $eco_critical_nets \
   -allow_congestion
-# Route every net again in detail on the new guides. With the untouched nets' wires kept, the
+lassign [eco_restore_guides $saved_guides $touched] restored_nets restored_guides
+puts $report "guides from before the ECO given back to $restored_nets nets ($restored_guides guides)"
+# Route every net again in detail, the changed nets on their new guides and the others on their
+# guides from before the ECO. With the untouched nets' wires kept, the
 # router's track assignment took all 335,000 wires again, as in the routing stage, and its
 # first pass had 2.1 million markers at 80 % (run top-e1, stopped there). With every wire
 # taken off, the router starts as the routing stage did (run top-r3: 1 marker at its end).
