@@ -582,6 +582,26 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - SIGNOFF FAIL: clocks (1 pin at 69.6 ps at TT), open slack and electrical (86 slew pins, 1 capacitance pin); IR drop 1.08 %, 249.7 mW
      - :doc:`top_route`
+   * - top-e13
+     - ``wce_top``
+     - the ECO's two rounds (58 and 59 min, 37.4 GB), unchanged nets on their earlier guides, far clock sinks on a leaf of their own; final stage and GDS on top-r6
+     - +7.2 extracted (round 1: +3.6)
+     - 0.0
+     - +4.6 at SS (round 1: -4.1)
+     - not read
+     - 0 router markers after each round
+     - 2 pins over the slew limit (round 1: 15); flat estimate 468.3 to 546.6 ps, spread 78.3 ps; tile pins 367.9 to 386.5 ps
+     - :doc:`top_route`
+   * - top-s5
+     - ``wce_top``
+     - sign-off run on top-e13's layout (1 h 54 min)
+     - +7.2
+     - 0.0
+     - +3.1 SS, +8.0 TT, +7.2 FF
+     - 0
+     - none judged; routing and lvs clean
+     - SIGNOFF FAIL: slack and clocks only on stale pending rows (removed after the run), open electrical (2 slew pins at SS, 1 at TT); clock slew 48.5 ps at TT; IR drop 1.08 %, 249.3 mW
+     - :doc:`top_route`
    * - flat-e12
      - both
      - flat timing on top-e12's final views with the tile's (tile with its own clock tree)

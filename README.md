@@ -7,18 +7,20 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Routed top level, the metal layers of run top-e12's GDS](runs/top_final.png)
+![Routed top level, the metal layers of run top-e13's GDS](runs/top_final.png)
 
 The design is not signed off. The tile (`wce_tile`) passes every check of a
 whole sign-off run with the flow's own clock tree (run tile-s2, SIGNOFF
 PASS). The top (`wce_top`) is built on that tile's views with a clock trunk
 of the project's own, routed in detail with no router marker and repaired by
-two rounds of an ECO on the extracted top (run top-e12). Its last whole
-sign-off run (run top-s4) fails one check and leaves two open: `clocks` (one
-register clock pin at 69.6 ps of slew at TT against 60 ps), `slack` (setup
--17.7 ps at one scan input of a tile, hold -10.2 ps at SS at 5 endpoints and
--0.7 ps at FF) and `electrical` (86 pins over the slew limit at SS, 1 over its
-capacitance limit). Routing, DRC, LVS, IR drop and every other check pass.
+two rounds of an ECO on the extracted top (run top-e13). Its last whole
+sign-off run (run top-s5) leaves one check open: `electrical`, two pins over
+the 320 ps slew limit at SS (350.9 and 325.9 ps) and one at TT, on two nets
+from one tile's result outputs to the readout. Setup (+7.2 ps), hold
+(+3.1 ps), clock slew (48.5 ps at TT), routing, DRC, LVS, IR drop and every
+other check pass; the run's verdict was FAIL because the pending rows of
+`slack` and `clocks` from the run before still stood with nothing failing
+under them, and they are removed since.
 `signoff/pending` lists each item with its figure and cause.
 
 ## Targets and measured results
@@ -26,7 +28,7 @@ capacitance limit). Routing, DRC, LVS, IR drop and every other check pass.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s2, tile-r2 |
-| core clock, top | as above | sign-off on top-e12 (two ECO rounds): setup -17.7 ps at 1 endpoint (`scan_in[6]` into a tile's scan input), outputs met; hold -10.2 ps at SS at 5 endpoints, -0.7 ps at FF; not met (top-s3 on top-e9: outputs -40.0 ps, hold +4.1 ps) | top-s4, top-s3 |
+| core clock, top | as above | sign-off on top-e13 (two ECO rounds): setup +7.2 ps at SS, outputs +118.1 ps; hold +3.1 ps at SS, +8.0 ps at TT, +7.2 ps at FF; met (top-s4 on top-e12: setup -17.7 ps, hold -10.2 ps) | top-s5, top-s4 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -37,8 +39,8 @@ capacitance limit). Routing, DRC, LVS, IR drop and every other check pass.
 | clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e12's final views: 480.5 to 576.1 ps at SS over 76,601 sinks, met; tile pins 349.8 to 371.3 ps on top-r6's extraction (ECO report); the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e12, top-e12, tile-s2 |
 | clock skew | 100 ps | tile 45 ps (sign-off); flat 95.5 ps at SS and 94.6 ps at FF on top-e12's final views, met; sign-off's own figure at the top 65.1 ps | tile-r2, flat-e12, top-s4 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +155.3 ps at SS, hold +104.7 ps at FF at worst, every tile positive; the flat run passes | flat-e12 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s4 |
-| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.7 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s4 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s5 |
+| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s5 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -218,8 +220,20 @@ writes its database and reports under `build/`.
   layers (`tile_results[52]`: 40.5 um on M2 after the first round, 141.8 um
   after the second, for the same 202 um of wire). The clock pin slew comes
   from the tree builder, which gave the aligner's gated clock leaves of up
-  to 130 um against its 40 um cluster diameter. Neither is changed in the
-  flow yet.
+  to 130 um against its 40 um cluster diameter.
+- The ECO now saves every net's global routing guides before its own global
+  routing and gives them back to every net whose pins a round leaves alone,
+  so that the detailed router keeps those nets on their layers; register
+  clock pins over 75 ps at SS move to a leaf buffer of their own (five of
+  the aligner's registers on top-r6). Its two rounds on top-r6 (run top-e13,
+  58 and 59 min) end at WNS +7.2 ps, hold +4.6 ps and 2 slew pins (top-e12:
+  -15.7 ps, -12.0 ps, 96 pins), with a clock spread of 78.3 ps on estimates.
+  Sign-off on it (run top-s5) passes setup, hold and clock slew and leaves
+  the two slew pins open, on nets from `u_tile_03`'s result outputs whose
+  unchanged wires read 12.7 and 5.7 fF more capacitance after the second
+  round's routing. The ECO's tile balance lets the tile clock pins reach
+  386.5 ps, over the plan's 380 ps; the flat estimate is 546.6 ps against
+  595 ps.
 - `make signoff` from a clean checkout has not been run through the top. Run
   clean-1, from a clean clone of the commit that switched the tile to its own
   clock tree, rebuilt the tile to tile-c28's figures exactly and built the top
