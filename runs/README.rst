@@ -602,6 +602,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - SIGNOFF FAIL: slack and clocks only on stale pending rows (removed after the run), open electrical (2 slew pins at SS, 1 at TT); clock slew 48.5 ps at TT; IR drop 1.08 %, 249.3 mW
      - :doc:`top_route`
+   * - flat-e13
+     - both
+     - flat timing on top-e13's final views with the tile's (tile with its own clock tree)
+     - +7.2 flat
+     - 0.0 flat
+     - +11.6 SS, +11.3 FF; shift +21.0 SS, +7.3 FF
+     - not run
+     - not run
+     - FLAT TIMING PASS; clock 468.3 to 559.1 ps at SS, skew 90.8 ps; stall +181.9 ps setup, +128.5 ps hold at worst
+     - :doc:`top_route`
    * - flat-e12
      - both
      - flat timing on top-e12's final views with the tile's (tile with its own clock tree)

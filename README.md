@@ -36,9 +36,9 @@ under them, and they are removed since.
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 35,257 cells routed (`scripts/vt_share.tcl` on top-e12's final database) | tile-r1, top-e12 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e12's final views: 480.5 to 576.1 ps at SS over 76,601 sinks, met; tile pins 349.8 to 371.3 ps on top-r6's extraction (ECO report); the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e12, top-e12, tile-s2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 95.5 ps at SS and 94.6 ps at FF on top-e12's final views, met; sign-off's own figure at the top 65.1 ps | tile-r2, flat-e12, top-s4 |
-| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +155.3 ps at SS, hold +104.7 ps at FF at worst, every tile positive; the flat run passes | flat-e12 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e13's final views: 468.3 to 559.1 ps at SS over 76,601 sinks, met; tile pins 367.9 to 386.5 ps in the final stage's report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e13, top-e13, tile-s2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 90.8 ps at SS and 81.1 ps at FF on top-e13's final views, met; sign-off's own figure at the top 72.3 ps | tile-r2, flat-e13, top-s5 |
+| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +181.9 ps at SS, hold +128.5 ps at FF at worst, every tile positive; the flat run passes | flat-e13 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s5 |
 | power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s5 |
 
@@ -255,7 +255,11 @@ writes its database and reports under `build/`.
   clock tree (run flat-e12), the flat timing passes: setup +5.2 ps at SS,
   hold +12.4 ps at SS and +10.9 ps at FF in function and +13.9 ps and
   +4.9 ps in shift, the clock at 480.5 to 576.1 ps at SS with 95.5 ps of
-  skew, and the stall +155.3 ps of setup and +104.7 ps of hold at worst;
+  skew, and the stall +155.3 ps of setup and +104.7 ps of hold at worst.
+  On top-e13 (run flat-e13) it passes again: setup +7.2 ps at SS, hold
+  +11.6 ps at SS and +11.3 ps at FF in function and +21.0 ps and +7.3 ps in
+  shift, the clock at 468.3 to 559.1 ps at SS with 90.8 ps of skew, and the
+  stall +181.9 ps of setup and +128.5 ps of hold at worst;
   `runs/stall_slack.rst` now comes from that run.
 - The scan shift simulation passes on the routed netlists of top-e6 and the
   tile (33 and 2 chains, run flat-e6), once the script left the routed top's
