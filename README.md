@@ -35,7 +35,7 @@ under them, and they are removed since.
 | results | bit-exact to the model, stalls at random cycles | all bench runs pass | sign-off `bench` |
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
-| SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 35,257 cells routed (`scripts/vt_share.tcl` on top-e12's final database) | tile-r1, top-e12 |
+| SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 34,967 cells routed (`scripts/vt_share.tcl` on top-e13's final database) | tile-r1, top-e13 |
 | clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e13's final views: 468.3 to 559.1 ps at SS over 76,601 sinks, met; tile pins 367.9 to 386.5 ps in the final stage's report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e13, top-e13, tile-s2 |
 | clock skew | 100 ps | tile 45 ps (sign-off); flat 90.8 ps at SS and 81.1 ps at FF on top-e13's final views, met; sign-off's own figure at the top 72.3 ps | tile-r2, flat-e13, top-s5 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +181.9 ps at SS, hold +128.5 ps at FF at worst, every tile positive; the flat run passes | flat-e13 |
@@ -268,6 +268,8 @@ writes its database and reports under `build/`.
   that tree uses clock gates of six sizes that had no model; with models of
   every ICG size (the kit's Liberty gives all ten the same state table) it
   passes on all 33 top chains and both tile chains.
+- On top-e13's final netlists the scan shift simulation passes on all 33 top
+  chains and both tile chains, and the four-state check passes (4 of 4).
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
