@@ -6,7 +6,7 @@ source flow/top/clock.tcl
 source flow/top/names.tcl
 
 # The ECO's last round
-read_db $build/8_eco_2.odb
+read_db $build/8_eco_3.odb
 # No net may share a cell's name in the netlists and the SPEF that this stage writes
 set renamed [rename_instance_named_nets]
 puts "nets renamed apart from cells: $renamed"
