@@ -602,6 +602,56 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - none judged; routing and lvs clean
      - SIGNOFF FAIL: slack and clocks only on stale pending rows (removed after the run), open electrical (2 slew pins at SS, 1 at TT); clock slew 48.5 ps at TT; IR drop 1.08 %, 249.3 mW
      - :doc:`top_route`
+   * - top-e14
+     - ``wce_top``
+     - third ECO round on top-e13's second round (72 min, 37.7 GB); final stage and GDS
+     - +23.8 extracted (before: +7.2)
+     - 0.0
+     - +7.2 at SS (before: +4.6)
+     - not read
+     - 0 router markers
+     - 0 pins over slew or capacitance limits (before: 2); flat estimate 468.3 to 548.9 ps, spread 80.6 ps; tile pins 367.8 to 388.8 ps
+     - :doc:`top_route`
+   * - top-s6
+     - ``wce_top``
+     - sign-off run on top-e14's layout (2 h 8 min)
+     - +23.8
+     - 0.0
+     - +8.9 SS, +15.8 TT, +7.2 FF
+     - 0
+     - none judged; routing and lvs clean
+     - SIGNOFF FAIL only on the electrical pending row (nothing under it; removed after the run); 0 slew pins; clock slew 48.4 ps at TT; IR drop 1.08 %, 249.3 mW
+     - :doc:`top_route`
+   * - top-s7
+     - ``wce_top``
+     - sign-off run on top-e14's layout, ``signoff/pending`` empty; not ended when recorded
+     - not ended
+     - not ended
+     - not ended
+     - not ended
+     - not ended
+     - not ended
+     - :doc:`top_route`
+   * - clean-2
+     - both
+     - ``make signoff`` from a clean clone of commit 1e35c92 (own build folder), beside top-s6; ended by the memory killer at the start of the top's detailed routing
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - not reached
+     - tile's final database, netlist and three Liberty views and LEF, and the top's synthesized netlist and floorplan, tree and global routing databases byte-identical to top-e14's build; the tile's GDS and SPEF differ only in their dates
+     - README status
+   * - flat-e14
+     - both
+     - flat timing on top-e14's final views, beside sign-off run top-s7; sessions ended by the memory killer
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - FLAT TIMING FAIL (every session failed); scan shift 33 and 2 chains PASS, four-state 4 of 4 PASS, SLVT 4.0 %
+     - :doc:`top_route`
    * - flat-e13
      - both
      - flat timing on top-e13's final views with the tile's (tile with its own clock tree)
@@ -668,5 +718,5 @@ survivors, are recorded in :doc:`mutants`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's rows are from run
-tile-s2, and the top's from run top-s3.
+tile-s2, and the top's from run top-s6.
 

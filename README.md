@@ -7,40 +7,43 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Routed top level, the metal layers of run top-e13's GDS](runs/top_final.png)
+![Routed top level, the metal layers of run top-e14's GDS](runs/top_final.png)
 
-The design is not signed off. The tile (`wce_tile`) passes every check of a
-whole sign-off run with the flow's own clock tree (run tile-s2, SIGNOFF
-PASS). The top (`wce_top`) is built on that tile's views with a clock trunk
-of the project's own, routed in detail with no router marker and repaired by
-two rounds of an ECO on the extracted top (run top-e13). Its last whole
-sign-off run (run top-s5) leaves one check open: `electrical`, two pins over
-the 320 ps slew limit at SS (350.9 and 325.9 ps) and one at TT, on two nets
-from one tile's result outputs to the readout. Setup (+7.2 ps), hold
-(+3.1 ps), clock slew (48.5 ps at TT), routing, DRC, LVS, IR drop and every
-other check pass; the run's verdict was FAIL because the pending rows of
-`slack` and `clocks` from the run before still stood with nothing failing
-under them, and they are removed since.
-`signoff/pending` lists each item with its figure and cause.
+The design is not yet signed off at the top. The tile (`wce_tile`) passes
+every check of a whole sign-off run with the flow's own clock tree (run
+tile-s2, SIGNOFF PASS). The top (`wce_top`) is built on that tile's views with
+a clock trunk of the project's own, routed in detail with no router marker and
+repaired by three rounds of an ECO on the extracted top (run top-e14). Its
+whole sign-off run (run top-s6) passes every item of its checks but one
+pending row: setup +23.8 ps and hold +7.2 ps at worst, no pin over its slew or
+capacitance limit, clock slew 48.4 ps at TT, and routing, DRC, LVS and IR drop
+clean. Its verdict was FAIL, on one check, because the electrical row of
+`signoff/pending` from the run before still stood with nothing failing under
+it; the row is removed, `signoff/pending` is empty, and the whole run again
+(run top-s7) had not ended at this commit. Also open (see Status): `make
+signoff` has not yet run from a clean checkout through the top in one go, the
+flat timing has not run on top-e14 (its last pass is on top-e13), and the tile
+clock pins reach 388.8 ps against the plan's 380 ps (the specification's 595
+ps flat insertion is met on top-e13).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s2, tile-r2 |
-| core clock, top | as above | sign-off on top-e13 (two ECO rounds): setup +7.2 ps at SS, outputs +118.1 ps; hold +3.1 ps at SS, +8.0 ps at TT, +7.2 ps at FF; met (top-s4 on top-e12: setup -17.7 ps, hold -10.2 ps) | top-s5, top-s4 |
+| core clock, top | as above | sign-off on top-e14 (three ECO rounds): setup +23.8 ps at SS, outputs +118.4 ps; hold +8.9 ps at SS, +15.8 ps at TT, +7.2 ps at FF; met (top-s5 on top-e13: +7.2 ps, +3.1 ps) | top-s6, top-s5 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
 | results | bit-exact to the model, stalls at random cycles | all bench runs pass | sign-off `bench` |
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
-| SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 34,967 cells routed (`scripts/vt_share.tcl` on top-e13's final database) | tile-r1, top-e13 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e13's final views: 468.3 to 559.1 ps at SS over 76,601 sinks, met; tile pins 367.9 to 386.5 ps in the final stage's report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e13, top-e13, tile-s2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 90.8 ps at SS and 81.1 ps at FF on top-e13's final views, met; sign-off's own figure at the top 72.3 ps | tile-r2, flat-e13, top-s5 |
+| SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 35,050 cells routed (`scripts/vt_share.tcl` on top-e14's final database) | tile-r1, top-e14 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e13's final views: 468.3 to 559.1 ps at SS over 76,601 sinks, met; tile pins 367.8 to 388.8 ps in top-e14's final stage report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e13, top-e14, tile-s2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 90.8 ps at SS and 81.1 ps at FF on top-e13's final views, met; sign-off's own figure at the top 74.6 ps | tile-r2, flat-e13, top-s6 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +181.9 ps at SS, hold +128.5 ps at FF at worst, every tile positive; the flat run passes | flat-e13 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s5 |
-| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s5 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s6 |
+| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s6 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
@@ -234,10 +237,34 @@ writes its database and reports under `build/`.
   round's routing. The ECO's tile balance lets the tile clock pins reach
   386.5 ps, over the plan's 380 ps; the flat estimate is 546.6 ps against
   595 ps.
+- The two pins that top-s5 left came from the second round's own routing:
+  it buffered the tile result net `tile_results[460]` at its tile output,
+  and the detailed router, routing every net again on the kept guides, put
+  `tile_results[440]` on the freed tracks between two other result nets, so
+  that its coupling rose from 9.5 to 26.8 fF on unchanged wire; a 10 % slew
+  margin does not cover such a rise. A third ECO round (run top-e14, 72 min,
+  37.7 GB) buffered both nets at their tile outputs with BUFx16f cells and
+  ended at WNS +23.8 ps, hold +7.2 ps, no slew pin and no router marker.
+  Sign-off on it (run top-s6) failed only on the electrical row of
+  `signoff/pending`, which had nothing left under it; the whole run again
+  with the row removed (run top-s7) had not ended at this commit. Sign-off's DRC deck
+  runs on a draw of the top's 10 um windows (687 of 3,432 in both runs),
+  as the tool does for a die of this size; the other windows were not
+  checked by it.
 - `make signoff` from a clean checkout has not been run through the top. Run
   clean-1, from a clean clone of the commit that switched the tile to its own
   clock tree, rebuilt the tile to tile-c28's figures exactly and built the top
   to global routing; its build folder carried on with runs top-c6a to top-r4.
+  Run clean-2, `make signoff` in a clean clone of commit `1e35c92` with an
+  empty build folder, rebuilt the tile and the top to global routing: the
+  tile's final database, netlist, Liberty views and LEF, and the top's
+  synthesized netlist and its floorplan, placed, tree and global routing
+  databases came out byte-identical to the build of top-e14; the tile's GDS
+  differs only in the dates of its library and structure records, and its
+  SPEF in its date line. It ran beside sign-off run top-s6, and the kernel's memory killer
+  ended it at the start of the top's detailed routing; the rest (detailed
+  routing, three ECO rounds, the final stage, both sign-off runs and the
+  scripts, about 7 h alone on the machine) has not run.
 - The project's flat timing on top-e6's routed views (run flat-e6) fails:
   setup -55.4 ps at SS on the path that sign-off also finds, hold -9.6 ps at
   SS and -4.6 ps at FF in shift mode on `act_data` inputs (which sign-off,
@@ -269,7 +296,14 @@ writes its database and reports under `build/`.
   every ICG size (the kit's Liberty gives all ten the same state table) it
   passes on all 33 top chains and both tile chains.
 - On top-e13's final netlists the scan shift simulation passes on all 33 top
-  chains and both tile chains, and the four-state check passes (4 of 4).
+  chains and both tile chains, and the four-state check passes (4 of 4). On
+  top-e14's final netlists both pass again (33 and 2 chains, 4 of 4), and
+  the top's SLVT share is 4.0 % of 35,050 cells.
+- The flat timing has not run on top-e14: run beside sign-off run top-s7,
+  the kernel's memory killer ended its sessions at 7.9 to 13.8 GB each, and
+  the script reported FLAT TIMING FAIL with a failed session for each mode
+  and corner; started again one session at a time, its first session was
+  killed the same way and the run was stopped (run flat-e14).
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
