@@ -624,13 +624,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - top-s7
      - ``wce_top``
-     - sign-off run on top-e14's layout, ``signoff/pending`` empty; not ended when recorded
-     - not ended
-     - not ended
-     - not ended
-     - not ended
-     - not ended
-     - not ended
+     - sign-off run on top-e14's layout, ``signoff/pending`` empty (3 h 6 min, partly beside flat-e14)
+     - +23.8
+     - 0.0
+     - +8.9 SS, +15.8 TT, +7.2 FF
+     - 0
+     - none judged; routing and lvs clean
+     - SIGNOFF PASS (29 passed); 0 slew pins; clock slew 48.4 ps at TT; IR drop 1.08 %, 249.3 mW
      - :doc:`top_route`
    * - clean-2
      - both
@@ -718,5 +718,5 @@ survivors, are recorded in :doc:`mutants`.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run of
 each level, as ``signoff run --record`` writes them. The tile's rows are from run
-tile-s2, and the top's from run top-s6.
+tile-s2, and the top's from run top-s7.
 

@@ -9,29 +9,25 @@ top level (`wce_top`) with ten SRAM macros.
 
 ![Routed top level, the metal layers of run top-e14's GDS](runs/top_final.png)
 
-The design is not yet signed off at the top. The tile (`wce_tile`) passes
-every check of a whole sign-off run with the flow's own clock tree (run
-tile-s2, SIGNOFF PASS). The top (`wce_top`) is built on that tile's views with
-a clock trunk of the project's own, routed in detail with no router marker and
-repaired by three rounds of an ECO on the extracted top (run top-e14). Its
-whole sign-off run (run top-s6) passes every item of its checks but one
-pending row: setup +23.8 ps and hold +7.2 ps at worst, no pin over its slew or
-capacitance limit, clock slew 48.4 ps at TT, and routing, DRC, LVS and IR drop
-clean. Its verdict was FAIL, on one check, because the electrical row of
-`signoff/pending` from the run before still stood with nothing failing under
-it; the row is removed, `signoff/pending` is empty, and the whole run again
-(run top-s7) had not ended at this commit. Also open (see Status): `make
-signoff` has not yet run from a clean checkout through the top in one go, the
-flat timing has not run on top-e14 (its last pass is on top-e13), and the tile
-clock pins reach 388.8 ps against the plan's 380 ps (the specification's 595
-ps flat insertion is met on top-e13).
+Both levels are signed off. The tile (`wce_tile`) passes every check of a
+whole sign-off run with the flow's own clock tree (run tile-s2, SIGNOFF PASS).
+The top (`wce_top`) is built on that tile's views with a clock trunk of the
+project's own, routed in detail with no router marker and repaired by three
+rounds of an ECO on the extracted top (run top-e14). Its whole sign-off run
+(run top-s7) reads SIGNOFF PASS with `signoff/pending` empty: setup +23.8 ps
+and hold +7.2 ps at worst, no pin over its slew or capacitance limit, clock
+slew 48.4 ps at TT, and routing, DRC, LVS and IR drop clean. Still open (see
+Status): `make signoff` has not yet run from a clean checkout through the top
+in one go, the flat timing has not run on top-e14 (its last pass is on
+top-e13), and the tile clock pins reach 388.8 ps against the plan's 380 ps
+(the specification's 595 ps flat insertion is met on top-e13).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s2, tile-r2 |
-| core clock, top | as above | sign-off on top-e14 (three ECO rounds): setup +23.8 ps at SS, outputs +118.4 ps; hold +8.9 ps at SS, +15.8 ps at TT, +7.2 ps at FF; met (top-s5 on top-e13: +7.2 ps, +3.1 ps) | top-s6, top-s5 |
+| core clock, top | as above | sign-off on top-e14 (three ECO rounds): setup +23.8 ps at SS, outputs +118.4 ps; hold +8.9 ps at SS, +15.8 ps at TT, +7.2 ps at FF; met, SIGNOFF PASS (top-s5 on top-e13: +7.2 ps, +3.1 ps) | top-s7, top-s6, top-s5 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -247,7 +243,8 @@ writes its database and reports under `build/`.
   ended at WNS +23.8 ps, hold +7.2 ps, no slew pin and no router marker.
   Sign-off on it (run top-s6) failed only on the electrical row of
   `signoff/pending`, which had nothing left under it; the whole run again
-  with the row removed (run top-s7) had not ended at this commit. Sign-off's DRC deck
+  with the row removed (run top-s7, 3 h 6 min) reads SIGNOFF PASS with the
+  same figures. Sign-off's DRC deck
   runs on a draw of the top's 10 um windows (687 of 3,432 in both runs),
   as the tool does for a die of this size; the other windows were not
   checked by it.
