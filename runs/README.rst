@@ -644,13 +644,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - README status
    * - flat-e14
      - both
-     - flat timing on top-e14's final views, beside sign-off run top-s7; sessions ended by the memory killer
-     - not reached
-     - not reached
-     - not reached
+     - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)
+     - +9.7 flat
+     - 0.0 flat
+     - +17.3 SS, +11.3 FF; shift +21.1 SS, +7.2 FF
      - not run
      - not run
-     - FLAT TIMING FAIL (every session failed); scan shift 33 and 2 chains PASS, four-state 4 of 4 PASS, SLVT 4.0 %
+     - FLAT TIMING PASS alone; clock 468.3 to 561.5 ps at SS, skew 93.2 ps; stall +210.1 ps setup, +109.3 ps hold at worst; scan shift 33 and 2 chains PASS, four-state 4 of 4 PASS, SLVT 4.0 %
      - :doc:`top_route`
    * - flat-e13
      - both

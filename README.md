@@ -16,11 +16,12 @@ project's own, routed in detail with no router marker and repaired by three
 rounds of an ECO on the extracted top (run top-e14). Its whole sign-off run
 (run top-s7) reads SIGNOFF PASS with `signoff/pending` empty: setup +23.8 ps
 and hold +7.2 ps at worst, no pin over its slew or capacitance limit, clock
-slew 48.4 ps at TT, and routing, DRC, LVS and IR drop clean. Still open (see
-Status): `make signoff` has not yet run from a clean checkout through the top
-in one go, the flat timing has not run on top-e14 (its last pass is on
-top-e13), and the tile clock pins reach 388.8 ps against the plan's 380 ps
-(the specification's 595 ps flat insertion is met on top-e13).
+slew 48.4 ps at TT, and routing, DRC, LVS and IR drop clean. The project's
+flat timing passes on the same layout (run flat-e14: setup +9.7 ps, hold +7.2
+ps, clock insertion 468.3 to 561.5 ps at SS against 595 ps, skew 93.2 ps).
+Still open (see Status): `make signoff` has not yet run from a clean checkout
+through the top in one go, and the tile clock pins reach 388.8 ps against the
+plan's 380 ps.
 
 ## Targets and measured results
 
@@ -35,9 +36,9 @@ top-e13), and the tile clock pins reach 388.8 ps against the plan's 380 ps
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
 | SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 35,050 cells routed (`scripts/vt_share.tcl` on top-e14's final database) | tile-r1, top-e14 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e13's final views: 468.3 to 559.1 ps at SS over 76,601 sinks, met; tile pins 367.8 to 388.8 ps in top-e14's final stage report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e13, top-e14, tile-s2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 90.8 ps at SS and 81.1 ps at FF on top-e13's final views, met; sign-off's own figure at the top 74.6 ps | tile-r2, flat-e13, top-s6 |
-| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +181.9 ps at SS, hold +128.5 ps at FF at worst, every tile positive; the flat run passes | flat-e13 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e14's final views: 468.3 to 561.5 ps at SS over 76,601 sinks, met (top-e13: 559.1 ps); tile pins 367.8 to 388.8 ps in top-e14's final stage report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e14, top-e14, tile-s2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 93.2 ps at SS and 83.9 ps at FF on top-e14's final views, met; sign-off's own figure at the top 74.6 ps | tile-r2, flat-e14, top-s7 |
+| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +210.1 ps at SS, hold +109.3 ps at FF at worst, every tile positive; the flat run passes | flat-e14 |
 | static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s6 |
 | power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s6 |
 
@@ -296,11 +297,16 @@ writes its database and reports under `build/`.
   chains and both tile chains, and the four-state check passes (4 of 4). On
   top-e14's final netlists both pass again (33 and 2 chains, 4 of 4), and
   the top's SLVT share is 4.0 % of 35,050 cells.
-- The flat timing has not run on top-e14: run beside sign-off run top-s7,
-  the kernel's memory killer ended its sessions at 7.9 to 13.8 GB each, and
-  the script reported FLAT TIMING FAIL with a failed session for each mode
-  and corner; started again one session at a time, its first session was
-  killed the same way and the run was stopped (run flat-e14).
+- The flat timing on top-e14 first ran beside sign-off run top-s7: the
+  kernel's memory killer ended its sessions at 7.9 to 13.8 GB each, and the
+  script reported FLAT TIMING FAIL with a failed session for each mode and
+  corner; started again one session at a time, its first session was killed
+  the same way and the run was stopped. Alone on the machine after top-s7
+  (run flat-e14, 1,623 s) it passes: setup +9.7 ps at SS, hold +17.3 ps at
+  SS and +11.3 ps at FF in function and +21.1 ps and +7.2 ps in shift, the
+  clock at 468.3 to 561.5 ps at SS with 93.2 ps of skew, and the stall
+  +210.1 ps of setup and +109.3 ps of hold at worst; `runs/stall_slack.rst`
+  now comes from that run.
 - Tools: `signoff` 1.6d shifts only the scan chains in shift mode and does not
   search that mode for crossings, so the resets' crossing entries hold for the
   functional mode alone.
