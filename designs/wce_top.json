@@ -69,11 +69,11 @@
       "+test=stalls +seed=3",
       "+test=floor",
       "+test=exact",
-      "+test=drain",
+      "+test=drain,weight_end",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=ring",
+      "+test=ring,ring_answers,ring_held",
       "+test=backpressure"
     ]
   },

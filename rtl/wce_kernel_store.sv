@@ -13,6 +13,8 @@ module wce_kernel_store (
   input  logic         job_running,
   input  logic         cfg_kernel7,
   input  logic [3:0]   cfg_channels_m1,
+  input  logic [7:0]   cfg_outputs_m1,
+  input  logic [15:0]  cfg_windows_m1,
   output logic [1:0]   bank_ready,
   output logic [31:0]  bank_scale,
   output logic [11:0]  bank_shift,
@@ -27,6 +29,7 @@ module wce_kernel_store (
 
   // job
   logic [9:0] job_groups;
+  logic [7:0] job_outputs_m1;
 
   // writer
   logic write_header;
@@ -37,6 +40,12 @@ module wce_kernel_store (
   logic staged_valid;
   logic staged_bank;
   logic [ROW_BITS-1:0] staged_row;
+
+  // kernels of the job
+  logic [7:0] kernels_left_in_window;
+  logic [15:0] windows_left;
+  logic writing_last_kernel;
+  logic kernels_taken;
 
   // bank state
   logic [1:0] bank_busy;
@@ -137,16 +146,22 @@ module wce_kernel_store (
   assign bank_write = {write_now & staged_bank, write_now & ~staged_bank};
 
   // weight ready, one cycle ahead
+  // A header waits while its bank is held and after the job's last kernel. The end of the
+  // job's kernels comes from registers and joins each bank term, so that the path from
+  // wgt_valid keeps its depth.
   logic next_header;
   logic next_write_bank;
-  logic next_bank_held;
+  logic next_kernels_taken;
+  logic [1:0] header_blocked;
+  logic next_header_blocked;
   logic ready_next;
 
   assign next_header = write_header ? ~beat_take : (high_take & channel_done);
   assign next_write_bank = (high_take & channel_done) ? ~write_bank : write_bank;
-  assign next_bank_held = next_write_bank ? (bank_busy[1] & ~release_bank[1])
-                                          : (bank_busy[0] & ~release_bank[0]);
-  assign ready_next = job_running & ~(next_header & next_bank_held);
+  assign next_kernels_taken = write_header ? kernels_taken : writing_last_kernel;
+  assign header_blocked = (bank_busy & ~release_bank) | {2{next_kernels_taken}};
+  assign next_header_blocked = next_write_bank ? header_blocked[1] : header_blocked[0];
+  assign ready_next = job_running & ~(next_header & next_header_blocked);
 
   logic ready_clock;
 
@@ -177,6 +192,7 @@ module wce_kernel_store (
 
   always_ff @(posedge job_clock) begin
     job_groups <= channel_groups;
+    job_outputs_m1 <= cfg_outputs_m1;
   end
 
   // writer and bank state
@@ -200,6 +216,10 @@ module wce_kernel_store (
       bank_busy <= 2'b00;
       rows_written_0 <= 8'd0;
       rows_written_1 <= 8'd0;
+      kernels_left_in_window <= cfg_outputs_m1;
+      windows_left <= cfg_windows_m1;
+      writing_last_kernel <= 1'b0;
+      kernels_taken <= 1'b0;
     end else begin
       if (header_take) begin
         write_header <= 1'b0;
@@ -214,6 +234,21 @@ module wce_kernel_store (
         end else begin
           write_groups_left <= write_groups_left - 10'd5;
         end
+      end
+
+      // count the job's kernels by their headers
+      if (header_take) begin
+        writing_last_kernel <= (kernels_left_in_window == 8'd0) & (windows_left == 16'd0);
+        if (kernels_left_in_window == 8'd0) begin
+          kernels_left_in_window <= job_outputs_m1;
+          windows_left <= windows_left - 16'd1;
+        end else begin
+          kernels_left_in_window <= kernels_left_in_window - 8'd1;
+        end
+      end
+
+      if (high_take && channel_done && writing_last_kernel) begin
+        kernels_taken <= 1'b1;
       end
 
       staged_valid <= high_take | (staged_valid & ~write_now);

@@ -48,9 +48,9 @@ module wce_ring_node (
   logic frame_data_phase;
   logic frame_launch;
   logic [2:0] frame_select;
-  logic held_valid;
-  logic [1:0] held_select;
-  logic [31:0] held_data;
+  logic [1:0] frame_register;
+  logic [3:0] held_valid;
+  logic [3:0][31:0] held_data;
 
   // synchronizers
   wce_sync u_sync_ring_reset (
@@ -106,7 +106,7 @@ module wce_ring_node (
   assign in_core_register = in_address[7:2] == 6'b000010;
   assign pending = request_toggle ^ acknowledge_seen;
   assign core_busy = ~core_reset_sync_n | pending;
-  assign held_hit = held_valid && (held_select == in_address[1:0]);
+  assign held_hit = held_valid[in_address[1:0]];
 
   // answer local request
   logic [1:0] answer_status;
@@ -128,7 +128,7 @@ module wce_ring_node (
     end else if (in_core_register) begin
       if (core_busy) begin
         answer_status = STATUS_BUSY;
-        answer_select = in_write ? SELECT_PASS : SELECT_ZERO;
+        answer_select = SELECT_ZERO;
       end else if (held_hit) begin
         answer_drop = 1'b1;
         answer_launch = in_write;
@@ -142,7 +142,7 @@ module wce_ring_node (
       end
     end else begin
       answer_status = STATUS_NO_REGISTER;
-      answer_select = in_write ? SELECT_PASS : SELECT_ZERO;
+      answer_select = SELECT_ZERO;
     end
   end
 
@@ -169,7 +169,7 @@ module wce_ring_node (
     case (frame_select)
       SELECT_ID: out_data = ID_VALUE;
       SELECT_RING_STATUS: out_data = {30'd0, pending, ~core_reset_sync_n};
-      SELECT_HELD: out_data = held_data;
+      SELECT_HELD: out_data = held_data[frame_register];
       SELECT_ZERO: out_data = 32'd0;
       default: out_data = ring_in_data;
     endcase
@@ -215,10 +215,12 @@ module wce_ring_node (
       frame_data_phase <= 1'b0;
       frame_launch <= 1'b0;
       frame_select <= SELECT_PASS;
+      frame_register <= 2'd0;
     end else if (header_beat) begin
       frame_data_phase <= 1'b1;
       frame_launch <= header_launch;
       frame_select <= in_local ? answer_select : SELECT_PASS;
+      frame_register <= in_address[1:0];
     end else if (data_beat) begin
       frame_data_phase <= 1'b0;
       frame_launch <= 1'b0;
@@ -227,16 +229,16 @@ module wce_ring_node (
     if (!crossing_run) begin
       request_toggle <= 1'b0;
       acknowledge_seen <= 1'b0;
-      held_valid <= 1'b0;
+      held_valid <= 4'd0;
     end else begin
       if (data_launch) begin
         request_toggle <= ~request_toggle;
       end
       acknowledge_seen <= acknowledge_sync;
       if (held_capture) begin
-        held_valid <= 1'b1;
+        held_valid[request_address[1:0]] <= 1'b1;
       end else if (header_beat && in_local && answer_drop) begin
-        held_valid <= 1'b0;
+        held_valid[in_address[1:0]] <= 1'b0;
       end
     end
   end
@@ -284,19 +286,24 @@ module wce_ring_node (
     request_data <= ring_in_data;
   end
 
-  // held read data
-  logic held_clock;
+  // held read data, one entry for each core register
+  for (genvar entry = 0; entry < 4; entry++) begin : g_held
+    logic held_clock;
 
-  wce_clock_gate u_gate_held (
-    .clk     (ring_clk),
-    .enable  (held_capture),
-    .scan_en (scan_en),
-    .gclk    (held_clock)
-  );
+    wce_clock_gate u_gate_held (
+      .clk     (ring_clk),
+      .enable  (held_capture & (request_address[1:0] == entry)),
+      .scan_en (scan_en),
+      .gclk    (held_clock)
+    );
 
-  always_ff @(posedge held_clock) begin
-    held_select <= request_address[1:0];
-    held_data <= acknowledge_data;
+    logic [31:0] entry_data;
+
+    always_ff @(posedge held_clock) begin
+      entry_data <= acknowledge_data;
+    end
+
+    assign held_data[entry] = entry_data;
   end
 
 endmodule

@@ -200,6 +200,8 @@ module wce_top
     .job_running      (job_running),
     .cfg_kernel7      (cfg_kernel7),
     .cfg_channels_m1  (cfg_channels_m1),
+    .cfg_outputs_m1   (cfg_outputs_m1),
+    .cfg_windows_m1   (cfg_windows_m1),
     .bank_ready       (bank_ready),
     .bank_scale       (bank_scale),
     .bank_shift       (bank_shift),

@@ -19,6 +19,8 @@ module wce_tb;
   localparam int PROGRESS_LIMIT = 2000;
   localparam int ERROR_LIMIT = 20;
   localparam int RING_TRIES = 200;
+  localparam int HELD_ROUNDS = 4;
+  localparam int RING_GAP_CYCLES = 8;
 
   // reset minimum from the specification
   localparam int RESET_CLK_CYCLES = 75;
@@ -198,6 +200,8 @@ module wce_tb;
   int ring_reset_count = 0;
   int ring_reset_edges = 0;
   int ring_beats_checked = 0;
+  int stray_act_beats = 0;
+  int stray_wgt_beats = 0;
 
   // ring beat sampled at the last rising edge
   bit sampled_valid = 1'b0;
@@ -206,6 +210,7 @@ module wce_tb;
   int sampled_reset_count = 0;
   bit frame_expect_header = 1'b1;
   logic [31:0] frame_header = '0;
+  logic [1:0] frame_status = '0;
   bit frame_passed = 1'b0;
 
   // request headers sent, for the reset sweeps
@@ -321,11 +326,16 @@ module wce_tb;
     end
 
     // activation transfers
+    // Only the first stray beat of a job is an error, so that the run goes on to show
+    // what the lost beats do to the next job.
     if (act_fire && !grace) begin
-      if (!job_open || !start_sent) begin
-        fail("activation beat accepted while no job runs");
-      end else if (act_count >= act_total) begin
-        fail("activation beat accepted beyond the job");
+      if (!job_open || !start_sent || act_count >= act_total) begin
+        stray_act_beats++;
+        if (stray_act_beats == 1 && (!job_open || !start_sent)) begin
+          fail($sformatf("activation beat accepted while no job runs (case %s)", case_name));
+        end else if (stray_act_beats == 1) begin
+          fail($sformatf("activation beat accepted beyond the job's %0d beats (case %s)", act_total, case_name));
+        end
       end else begin
         act_count++;
       end
@@ -333,10 +343,13 @@ module wce_tb;
 
     // weight transfers
     if (wgt_fire && !grace) begin
-      if (!job_open || !start_sent) begin
-        fail("weight beat accepted while no job runs");
-      end else if (wgt_count >= wgt_total) begin
-        fail("weight beat accepted beyond the job");
+      if (!job_open || !start_sent || wgt_count >= wgt_total) begin
+        stray_wgt_beats++;
+        if (stray_wgt_beats == 1 && (!job_open || !start_sent)) begin
+          fail($sformatf("weight beat accepted while no job runs (case %s)", case_name));
+        end else if (stray_wgt_beats == 1) begin
+          fail($sformatf("weight beat accepted beyond the job's %0d beats (case %s)", wgt_total, case_name));
+        end
       end else begin
         wgt_count++;
       end
@@ -473,6 +486,7 @@ module wce_tb;
         end
       end else begin
         status = ring_out_data[23:22];
+        frame_status = status;
         if (ring_out_data[31:30] !== KIND_RESPONSE || ring_out_data[29:24] !== 6'd0
             || ring_out_data[21:0] !== sampled_data[21:0]) begin
           fail($sformatf("request %h answered with header %h", sampled_data, ring_out_data));
@@ -488,12 +502,17 @@ module wce_tb;
       return;
     end
 
-    // data beat: passed on, or the written data of an executed write
+    // data beat: passed on, the written data of a write answered done, or 0 after busy or status 2
     frame_expect_header = 1'b1;
-    if (frame_passed || frame_header[31:30] == KIND_WRITE) begin
+    if (frame_passed || (frame_header[31:30] == KIND_WRITE && frame_status == STATUS_DONE)) begin
       if (ring_out_data !== sampled_data) begin
         fail($sformatf("ring data beat %h after header %h left as %h", sampled_data, frame_header,
                        ring_out_data));
+      end
+    end else if (frame_status != STATUS_DONE) begin
+      if (ring_out_data !== 32'h0) begin
+        fail($sformatf("request %h answered with status %0d and data beat %h, expected 0", frame_header,
+                       frame_status, ring_out_data));
       end
     end
   endtask
@@ -819,10 +838,29 @@ module wce_tb;
 
   // jobs
 
+  // report stray beats beyond the first of a job
+  task automatic report_stray();
+    if (stray_act_beats > 1 || stray_wgt_beats > 1) begin
+      $display("[%0d] case %s: %0d activation and %0d weight beats accepted outside the job in all", cycle,
+               case_name, stray_act_beats, stray_wgt_beats);
+    end
+    stray_act_beats = 0;
+    stray_wgt_beats = 0;
+  endtask
+
   // load a case and offer its streams, repeating its windows up to the job's count
-  task automatic open_job(input string name, input int windows);
+  // A job of the first kernels of a case alone takes the first window only.
+  task automatic open_job(input string name, input int windows, input int kernels = 0,
+                          input bit drive_weights = 1'b1);
     int job;
+    report_stray();
     load_case(name);
+    if (kernels > 0) begin
+      if (kernels > case_kernels || windows != 1) begin
+        fatal($sformatf("bench: case %s cut to %0d kernels over %0d windows", name, kernels, windows));
+      end
+      case_kernels = kernels;
+    end
     job_number++;
     job = job_number;
     job_windows = windows > 0 ? windows : case_windows;
@@ -840,7 +878,7 @@ module wce_tb;
              case_kernels, job_windows, act_total, wgt_total, res_total);
     fork
       act_driver(job);
-      wgt_driver(job);
+      if (drive_weights) wgt_driver(job);
     join_none
   endtask
 
@@ -940,6 +978,7 @@ module wce_tb;
 
   task automatic finish_bench();
     @(negedge clk);
+    report_stray();
     $display("[%0d] %0d ring beats checked", cycle, ring_beats_checked);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -1306,6 +1345,364 @@ module wce_tb;
     close_job();
   endtask
 
+  // ring answers
+
+  task automatic expect_burst_beat(input int index, input logic [31:0] expected, input string what);
+    if (!burst_out_valid[index]) begin
+      fail($sformatf("%s: no beat left the ring", what));
+    end else if (burst_out[index] !== expected) begin
+      fail($sformatf("%s: %h, expected %h", what, burst_out[index], expected));
+    end
+  endtask
+
+  task automatic show_burst(input int beats, input string what);
+    string text;
+    text = "";
+    for (int index = 0; index < beats; index++) begin
+      text = {text, $sformatf(" %h", burst_out[index])};
+    end
+    $display("[%0d] %s answered%s", cycle, what, text);
+  endtask
+
+  task automatic test_ring_answers();
+    logic [1:0] status;
+    logic [31:0] value;
+    bit complete;
+    bit seen;
+    int tries;
+    real release_time;
+
+    // write to an unlisted address
+    phase("ring_answers: write to 0x02", 20000);
+    reg_write(ADDR_WINDOWS, 32'h0000_0033);
+    wait_ring_idle(seen);
+    burst_in[0] = 32'h0000_0002;
+    burst_in[1] = 32'h610C_CD0A;
+    ring_burst(2);
+    show_burst(2, "write to 0x02");
+    expect_burst_beat(0, 32'h8080_0002, "write to 0x02, response header");
+    expect_burst_beat(1, 32'h0000_0000, "write to 0x02 answered status 2, data beat");
+
+    // write while another write is pending
+    phase("ring_answers: write while a write is pending", 20000);
+    wait_ring_idle(seen);
+    burst_in[0] = 32'h0000_0008;
+    burst_in[1] = 32'h0000_0010;
+    burst_in[2] = 32'h0000_0009;
+    burst_in[3] = 32'h0000_0077;
+    ring_burst(4);
+    show_burst(4, "LAYER write, then WINDOWS write");
+    expect_burst_beat(0, 32'h8000_0008, "LAYER write, response header");
+    expect_burst_beat(1, 32'h0000_0010, "LAYER write answered done, data beat");
+    expect_burst_beat(2, 32'h8040_0009, "WINDOWS write while LAYER is pending, response header");
+    expect_burst_beat(3, 32'h0000_0000, "WINDOWS write answered busy, data beat");
+    expect_register(ADDR_LAYER, 32'h0000_0010, "LAYER after its write answered done");
+    expect_register(ADDR_WINDOWS, 32'h0000_0033, "WINDOWS after its write answered busy");
+
+    // reads with a non-zero data beat, answered status 2, busy for nothing held, busy for pending
+    phase("ring_answers: reads answered busy and status 2", 20000);
+    wait_ring_idle(seen);
+    burst_in[0] = {KIND_READ, 6'd0, 2'd0, 14'd0, 8'h02};
+    burst_in[1] = 32'hFFFF_FFFF;
+    burst_in[2] = {KIND_READ, 6'd0, 2'd0, 14'd0, ADDR_WINDOWS};
+    burst_in[3] = 32'hA5A5_A5A5;
+    burst_in[4] = {KIND_READ, 6'd0, 2'd0, 14'd0, ADDR_LAYER};
+    burst_in[5] = 32'h5A5A_5A5A;
+    ring_burst(6);
+    show_burst(6, "reads of 0x02, WINDOWS and LAYER");
+    expect_burst_beat(0, 32'h8080_0002, "read of 0x02, response header");
+    expect_burst_beat(1, 32'h0000_0000, "read of 0x02 answered status 2, data beat");
+    expect_burst_beat(2, 32'h8040_0009, "first read of WINDOWS, response header");
+    expect_burst_beat(3, 32'h0000_0000, "first read of WINDOWS answered busy, data beat");
+    expect_burst_beat(4, 32'h8040_0008, "read of LAYER while WINDOWS is pending, response header");
+    expect_burst_beat(5, 32'h0000_0000, "read of LAYER answered busy, data beat");
+    reg_read(ADDR_WINDOWS, value, tries);
+    if (value !== 32'h0000_0033) fail($sformatf("WINDOWS reads %h, expected 00000033", value));
+
+    // write and read while the core is in reset
+    phase("ring_answers: accesses during a core reset", 20000);
+    wait_ring_idle(seen);
+    assert_core_reset();
+    release_time = $realtime + reset_length_ns;
+    tries = 0;
+    do begin
+      ring_request(KIND_READ, ADDR_RING_STATUS, 32'h0, 1'b0, status, value, complete);
+      tries++;
+      if (tries > RING_TRIES) fatal("RING_STATUS never showed the core in reset");
+    end while (!(complete && value[0]));
+    burst_in[0] = 32'h0000_0009;
+    burst_in[1] = 32'h0000_ABCD;
+    burst_in[2] = {KIND_READ, 6'd0, 2'd0, 14'd0, ADDR_LAYER};
+    burst_in[3] = 32'hFFFF_FFFF;
+    ring_burst(4);
+    show_burst(4, "WINDOWS write and LAYER read during the core reset");
+    expect_burst_beat(0, 32'h8040_0009, "WINDOWS write during the core reset, response header");
+    expect_burst_beat(1, 32'h0000_0000, "WINDOWS write answered busy during the core reset, data beat");
+    expect_burst_beat(2, 32'h8040_0008, "LAYER read during the core reset, response header");
+    expect_burst_beat(3, 32'h0000_0000, "LAYER read answered busy during the core reset, data beat");
+    if ($realtime < release_time) #(release_time - $realtime);
+    rst_n = 1'b1;
+    wait_ring_idle(seen);
+    expect_register(ADDR_WINDOWS, 32'h0, "WINDOWS after the core reset");
+    expect_register(ADDR_LAYER, 32'h0, "LAYER after the core reset");
+  endtask
+
+  // held read data
+
+  function automatic string register_name(input logic [7:0] address);
+    case (address)
+      ADDR_LAYER: return "LAYER";
+      ADDR_WINDOWS: return "WINDOWS";
+      ADDR_CONTROL: return "CONTROL";
+      ADDR_STATUS: return "STATUS";
+      default: return $sformatf("register %h", address);
+    endcase
+  endfunction
+
+  function automatic string status_name(input logic [1:0] status);
+    case (status)
+      STATUS_DONE: return "done";
+      STATUS_BUSY: return "busy";
+      STATUS_NO_REGISTER: return "no such register";
+      default: return "reserved status";
+    endcase
+  endfunction
+
+  // one read followed by idle ring cycles
+  task automatic spaced_read(input logic [7:0] address, output logic [1:0] status, output logic [31:0] value);
+    bit complete;
+    ring_request(KIND_READ, address, 32'h0, 1'b0, status, value, complete);
+    if (!complete) fail($sformatf("read of %s lost on the ring", register_name(address)));
+    repeat (RING_GAP_CYCLES) @(negedge ring_clk);
+  endtask
+
+  // read registers in turn, each until it is answered done, and check the round of each answer
+  task automatic read_in_turn(input logic [7:0] addresses [3], input logic [31:0] expected [3], input int count);
+    bit answered [3];
+    logic [1:0] status;
+    logic [31:0] value;
+    string names;
+    int left;
+    int round;
+
+    names = register_name(addresses[0]);
+    for (int index = 1; index < count; index++) begin
+      names = {names, index == count - 1 ? " and " : ", ", register_name(addresses[index])};
+    end
+    answered = '{1'b0, 1'b0, 1'b0};
+    left = count;
+    round = 0;
+    while (round < HELD_ROUNDS && left > 0) begin
+      round++;
+      for (int index = 0; index < count; index++) begin
+        if (answered[index]) continue;
+        spaced_read(addresses[index], status, value);
+        $display("[%0d] round %0d: %s read answered %s, data %h", cycle, round, register_name(addresses[index]),
+                 status_name(status), value);
+        if (status == STATUS_DONE) begin
+          answered[index] = 1'b1;
+          left--;
+          if (round == 1) begin
+            fail($sformatf("first read of %s answered done with nothing held", register_name(addresses[index])));
+          end
+          if (value !== expected[index]) begin
+            fail($sformatf("%s reads %h, expected %h", register_name(addresses[index]), value, expected[index]));
+          end
+        end else if (status != STATUS_BUSY) begin
+          fail($sformatf("read of %s answered with status %0d", register_name(addresses[index]), status));
+        end else if (round == 2) begin
+          fail($sformatf("second read of %s answered busy: its data, held since round 1, was dropped by a read of another register",
+                         register_name(addresses[index])));
+        end
+      end
+    end
+    if (left > 0) begin
+      fail($sformatf("%s read in turn: %0d not answered done in %0d rounds, so a user polling them never finishes",
+                     names, left, HELD_ROUNDS));
+    end
+  endtask
+
+  task automatic test_ring_held();
+    logic [7:0] addresses [3];
+    logic [31:0] expected [3];
+    logic [1:0] status;
+    logic [31:0] value;
+    bit seen;
+    int tries;
+
+    // learn STATUS by reading it alone, then set LAYER and WINDOWS
+    phase("ring_held: set up", 20000);
+    wait_ring_idle(seen);
+    addresses = '{ADDR_LAYER, ADDR_STATUS, ADDR_WINDOWS};
+    reg_read(ADDR_STATUS, expected[1], tries);
+    expected[0] = 32'h0000_5551;
+    expected[2] = 32'h0000_00A7;
+    reg_write(ADDR_LAYER, expected[0]);
+    reg_write(ADDR_WINDOWS, expected[2]);
+    wait_ring_idle(seen);
+    $display("[%0d] LAYER written %h, WINDOWS written %h, STATUS reads %h", cycle, expected[0], expected[2],
+             expected[1]);
+
+    // two registers in turn, then three
+    phase("ring_held: LAYER and STATUS read in turn", 20000);
+    read_in_turn(addresses, expected, 2);
+    phase("ring_held: LAYER, STATUS and WINDOWS read in turn", 20000);
+    wait_ring_idle(seen);
+    read_in_turn(addresses, expected, 3);
+
+    // held LAYER data survives a write to WINDOWS and a read of ID
+    phase("ring_held: held data across other accesses", 20000);
+    wait_ring_idle(seen);
+    spaced_read(ADDR_LAYER, status, value);
+    if (status != STATUS_BUSY) fail($sformatf("read of LAYER to hold its data answered %s", status_name(status)));
+    expect_status(KIND_WRITE, ADDR_WINDOWS, 32'h0000_0021, STATUS_DONE, "write to WINDOWS with LAYER held");
+    repeat (RING_GAP_CYCLES) @(negedge ring_clk);
+    expect_status(KIND_READ, ADDR_ID, 32'h0, STATUS_DONE, "read of ID with LAYER held");
+    spaced_read(ADDR_LAYER, status, value);
+    $display("[%0d] LAYER read after a WINDOWS write and an ID read answered %s, data %h", cycle,
+             status_name(status), value);
+    if (status != STATUS_DONE || value !== expected[0]) begin
+      fail($sformatf("LAYER read after a write to WINDOWS and a read of ID: %s, data %h, expected done with %h",
+                     status_name(status), value, expected[0]));
+    end
+
+    // held data is dropped once read
+    spaced_read(ADDR_LAYER, status, value);
+    if (status != STATUS_BUSY) begin
+      fail($sformatf("LAYER read after its held data was taken answered %s, expected busy", status_name(status)));
+    end
+    reg_read(ADDR_LAYER, value, tries);
+    if (value !== expected[0]) fail($sformatf("LAYER reads %h, expected %h", value, expected[0]));
+    expect_register(ADDR_WINDOWS, 32'h0000_0021, "WINDOWS written with LAYER held");
+  endtask
+
+  // weight stream across job ends
+
+  // beats offered back to back, whichever job is running
+  logic [127:0] weight_queue [$];
+  bit weight_source_on = 1'b0;
+  int weight_source_taken = 0;
+
+  task automatic weight_source();
+    wgt_valid = 1'b0;
+    while (weight_source_on) begin
+      @(negedge clk);
+      if (wgt_valid && wgt_fire) begin
+        void'(weight_queue.pop_front());
+        weight_source_taken++;
+      end
+      if (weight_source_on && weight_queue.size() > 0) begin
+        wgt_data = weight_queue[0];
+        wgt_valid = 1'b1;
+      end else begin
+        wgt_valid = 1'b0;
+      end
+    end
+  endtask
+
+  // beats of the next job taken before its start
+  task automatic check_next_waiting(input int own_beats);
+    int early;
+    early = weight_source_taken - own_beats;
+    $display("[%0d] weight_end: %s done, %0d beats of the next job taken before its start", cycle, case_name,
+             early);
+    if (early != 0) begin
+      fail($sformatf("weight_end: %s took %0d beats of the next job after its own kernels (wgt_ready high once the job's kernels were taken or after the job), so they are lost",
+                     case_name, early));
+    end
+  endtask
+
+  task automatic test_weight_end();
+    logic [127:0] r1_beats [42];
+    logic [127:0] f1_beats [22];
+    logic [127:0] k1_beats [135];
+    logic [31:0] k1_layer;
+    longint end_cycle;
+    longint start_cycle;
+
+    // take the kernels of r1, k1 and the first two of f1
+    load_case("f1");
+    foreach (f1_beats[beat]) f1_beats[beat] = wgt_memory[beat];
+    load_case("k1");
+    foreach (k1_beats[beat]) k1_beats[beat] = wgt_memory[beat];
+    k1_layer = layer_value();
+    load_case("r1");
+    foreach (r1_beats[beat]) r1_beats[beat] = wgt_memory[beat];
+
+    full_rate();
+    weight_queue.delete();
+    weight_source_taken = 0;
+    weight_source_on = 1'b1;
+    fork
+      weight_source();
+    join_none
+
+    // r1, with the next job's kernels offered right after its own
+    phase("weight_end: r1 with f1's kernels behind its own", 20000);
+    foreach (r1_beats[beat]) weight_queue.push_back(r1_beats[beat]);
+    foreach (f1_beats[beat]) weight_queue.push_back(f1_beats[beat]);
+    open_job("r1", 1, 0, 1'b0);
+    configure_job();
+    wait (wgt_count == wgt_total);
+    $display("[%0d] weight_end: r1's 42 weight beats taken, f1's 22 offered from the next cycle", cycle);
+    wait_results();
+    close_job();
+    check_next_waiting(42);
+
+    // f1 cut to K = 2, started with its kernels waiting at the port
+    phase("weight_end: f1 (K 2) started with its kernels waiting", 20000);
+    open_job("f1", 1, 2, 1'b0);
+    configure_job();
+    wait (wgt_count == wgt_total);
+    $display("[%0d] weight_end: f1's 22 weight beats taken after its start, k1's 135 offered next", cycle);
+    foreach (k1_beats[beat]) weight_queue.push_back(k1_beats[beat]);
+
+    // settings for the next job, written during this one
+    reg_write(ADDR_LAYER, k1_layer);
+    reg_write(ADDR_WINDOWS, 32'h3);
+    wait_results();
+    end_cycle = cycle;
+
+    // start k1 at once, its kernels already waiting, then offer r1's behind its three windows
+    phase("weight_end: k1 (W 3) started right after f1's end", 30000);
+    open_job("k1", 3, 0, 1'b0);
+    fork
+      begin
+        wait (act_count > 0 || wgt_count > 0);
+        start_cycle = cycle;
+      end
+    join_none
+    write_start();
+    wait (wgt_count == wgt_total);
+    @(negedge clk);
+    $display("[%0d] weight_end: k1's first beat taken %0d cycles after f1's last result beat", cycle,
+             start_cycle - end_cycle);
+    $display("[%0d] weight_end: k1's 135 weight beats taken, r1's 42 offered from the next cycle", cycle);
+    if (weight_source_taken != 199) begin
+      fail($sformatf("weight_end: %0d beats of k1 taken before its start, in f1's last cycles or between the jobs",
+                     weight_source_taken - 199));
+    end
+    foreach (r1_beats[beat]) weight_queue.push_back(r1_beats[beat]);
+    wait_results();
+    close_job();
+    check_next_waiting(199);
+
+    // r1 takes its kernels from the port
+    phase("weight_end: r1 started with its kernels waiting", 20000);
+    open_job("r1", 1, 0, 1'b0);
+    configure_job();
+    wait_results();
+    close_job();
+
+    // stop the source
+    weight_source_on = 1'b0;
+    repeat (2) @(negedge clk);
+    if (weight_queue.size() != 0 || weight_source_taken != 241) begin
+      fail($sformatf("weight_end: %0d of 241 weight beats taken, %0d left at the port", weight_source_taken,
+                     weight_queue.size()));
+    end
+  endtask
+
   // reset runs
 
   // first access after a ring reset, taken at the third edge after the release, when the
@@ -1536,7 +1933,29 @@ module wce_tb;
 
   // main
 
+  task automatic run_test(input string name);
+    $display("[%0d] test %s", cycle, name);
+    case (name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "floor": test_floor();
+      "long": test_long();
+      "exact": test_exact();
+      "drain": test_drain();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "ring_answers": test_ring_answers();
+      "ring_held": test_ring_held();
+      "weight_end": test_weight_end();
+      "reset_core": test_reset_core_or_both(RESET_CORE, 40);
+      "reset_ring": test_reset_ring(48);
+      "reset_both": test_reset_core_or_both(RESET_BOTH, 32);
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1555,20 +1974,14 @@ module wce_tb;
     join_none
     initial_reset();
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "floor": test_floor();
-      "long": test_long();
-      "exact": test_exact();
-      "drain": test_drain();
-      "backpressure": test_backpressure();
-      "ring": test_ring();
-      "reset_core": test_reset_core_or_both(RESET_CORE, 40);
-      "reset_ring": test_reset_ring(48);
-      "reset_both": test_reset_core_or_both(RESET_BOTH, 32);
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // run the listed tests in turn
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_test(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
     finish_bench();
   end
 
