@@ -58,7 +58,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 OWN_CHECKS := $(BUILD)/own_checks
 
 .PHONY: signoff
-signoff: $(TILE)/final.gds $(TILE_ABSTRACT) $(TOP)/final.gds
+signoff: $(HANDOFF)
 	@mkdir -p $(OWN_CHECKS); rm -f $(OWN_CHECKS)/failed; \
 	step() { name=$$1; shift; echo "== $$name"; "$$@" 2>&1 | tee $(OWN_CHECKS)/$$name.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || echo $$name >> $(OWN_CHECKS)/failed; }; \

@@ -26,7 +26,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the drivers out when you write a timing view of the top (set top_view to 1 first), because
+# write_timing_model counts an input's driving cell into every arc and the chip adds its own.
+if {!([info exists top_view] && $top_view)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets, counted from the mean clock arrival at the registers

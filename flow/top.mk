@@ -137,3 +137,41 @@ $(TOP)/final.gds: export GDS_ALLOW_EMPTY := fakeram.*
 $(TOP)/final.gds: export DEF_JOINED_PATHS := 1
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds
 	$(call stream_layout,$(TOP),wce_top,$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x256.lef $(TILE)/abstract/wce_tile.lef,$(abspath $(TILE)/final.gds))
+
+# Hand-off views
+# Each mode's constraints are written from the final database with the port budgets' reference
+# registers named, so that they read without the flow.
+STAMP_tile_handoff := flow/common/mode_sdc.tcl $(TILE_SDC) $(TILE_COMMON)
+STAMP_top_handoff := flow/common/mode_sdc.tcl $(TOP_SDC) $(TOP_COMMON)
+
+$(TILE)/final_func.sdc $(TILE)/final_shift.sdc: $(TILE)/final_%.sdc: $(TILE)/final.odb $(BUILD)/stamps/tile_handoff.sum
+	@echo "== tile $* constraints"
+	TILE=$(TILE) HANDOFF_LEVEL=tile HANDOFF_MODE=$* HANDOFF_SDC=$(TILE_SDC) \
+	  openroad -no_init -no_splash -exit -threads $(TILE_THREADS) -log $(TILE)/reports/handoff_$*.log flow/common/mode_sdc.tcl
+
+$(TOP)/final_func.sdc $(TOP)/final_shift.sdc: $(TOP)/final_%.sdc: $(TOP)/final.odb $(TILE_ABSTRACT) $(BUILD)/stamps/top_handoff.sum
+	@echo "== top $* constraints"
+	TOP=$(TOP) TILE=$(TILE) HANDOFF_LEVEL=top HANDOFF_MODE=$* HANDOFF_SDC=constraints/wce_top_$*.sdc \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) -log $(TOP)/reports/handoff_$*.log flow/common/mode_sdc.tcl
+
+# Top timing views and abstract, one corner a session
+STAMP_top_abstract := flow/top/abstract.tcl $(TOP_SDC) $(TOP_COMMON)
+TOP_ABSTRACT := $(TOP)/abstract/wce_top.lef $(addprefix $(TOP)/abstract/wce_top_,slow.lib typical.lib fast.lib)
+
+$(TOP)/abstract/wce_top_slow.lib: export ABSTRACT_CORNER := SS
+$(TOP)/abstract/wce_top_typical.lib: export ABSTRACT_CORNER := TT
+$(TOP)/abstract/wce_top_fast.lib: export ABSTRACT_CORNER := FF
+$(TOP)/abstract/wce_top_%.lib: $(TOP)/final.odb $(TILE_ABSTRACT) $(BUILD)/stamps/top_abstract.sum
+	$(call top_stage,abstract_$*,abstract)
+$(TOP)/abstract/wce_top.lef: $(TOP)/abstract/wce_top_slow.lib ;
+
+HANDOFF := $(foreach level,$(TILE) $(TOP),$(addprefix $(level)/,final.gds final.v final_pg.v final.spef final_func.sdc final_shift.sdc)) \
+	$(TILE_ABSTRACT) $(TOP_ABSTRACT)
+
+.PHONY: handoff top-abstract
+top-abstract: $(TOP_ABSTRACT)
+handoff: $(HANDOFF)
+	@echo "handoff: every view written"
+	@ls -l $(HANDOFF)
+$(addprefix $(TILE)/,final.v final_pg.v final.spef): $(TILE)/final.odb ;
+$(addprefix $(TOP)/,final.v final_pg.v final.spef): $(TOP)/final.odb ;

@@ -43,7 +43,6 @@ read_spef -corner fast $build/final.spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $build/final.sdc
 
 lassign [report_stage_timing $build/reports/9_final_timing.rpt] worst total
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -46,7 +46,7 @@ proc read_top_liberty {corner} {
   foreach sram $srams {
     read_liberty $platform/lib/NLDM/$sram.lib
   }
-  set role [dict get {SS slow FF fast} $corner]
+  set role [dict get {SS slow TT typical FF fast} $corner]
   read_liberty $tile_views/wce_tile_$role.lib
 }
 
@@ -154,3 +154,14 @@ set hold_margin 10
 set routing_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set top_routing_layer M7
+
+# Hand-off
+proc handoff_macro_liberty {role} {
+  global platform srams tile_views
+  set views {}
+  foreach sram $srams {
+    lappend views $platform/lib/NLDM/$sram.lib
+  }
+  lappend views $tile_views/wce_tile_$role.lib
+  return $views
+}
