@@ -7,52 +7,45 @@ sixteen placed copies of the hardened tile ``wce_tile``, eight
 banks. You instantiate ``wce_top`` alone. The tile views are delivered as well,
 because flat timing and the power grid of the block need them.
 
-Mersin-WCE is not signed off. Every measured figure in the project's documents
-comes from a run named in the project's table of runs, and none of those runs
-is routed yet. The cell and flop counts in the specification are estimates
-from quick synthesis runs, and every SRAM figure rests on the kit's typical-only
-abstract views. The budgets below are targets, and the measured figures come
-from the sign-off reports once the block is routed.
+Each level has passed a whole sign-off run on its routed layout: the tile in
+run tile-s2 and the top, built on that tile's views, in run top-s7. The
+project's flat timing across both levels passes on the same layout (run
+flat-e14). Every measured figure below comes from a run named in the
+project's table of runs. The cell and flop counts in the specification come
+from the flow's synthesis, and every SRAM figure rests on the kit's
+typical-only abstract views. Note that ``make signoff`` has not yet rebuilt
+the top from a clean checkout in one run.
 
 Deliverables
 ------------
 
-The build writes every view of a level under ``build/wce_tile/`` or
-``build/wce_top/``. The flow currently ends at placement, so the routed views
-are not written yet. The table gives each view, the make target that writes it
-today, and the files that the sign-off configuration of each level reads.
+``make handoff`` builds every view of both levels. In the table, ``<level>``
+is ``wce_tile`` or ``wce_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 28 72
 
    * - View
-     - ``wce_tile``
-     - ``wce_top``
-   * - synthesized netlist
-     - ``1_synth.odb`` (``make tile-synth``)
-     - ``1_synth.v`` (``make top-synth``)
-   * - placed database
-     - ``5_place.odb`` (``make tile-place``)
-     - ``5_place.odb`` (``make top-place``)
+     - Files
+   * - GDS
+     - ``build/<level>/final.gds``
    * - LEF
-     - ``abstract/wce_tile.lef`` (``make tile-abstract``), from the placed
-       tile for now
-     - not yet written
-   * - Liberty, slow and fast corner
-     - ``abstract/wce_tile_slow.lib`` and ``abstract/wce_tile_fast.lib``
-       (``make tile-abstract``), from the placed tile for now
-     - not yet written
-   * - routed database and GDS
-     - ``final.odb`` and ``final.gds``, not yet written
-     - ``final.odb`` and ``final.gds``, not yet written
-   * - routed netlist and SPEF
-     - not yet written
-     - not yet written
+     - ``build/<level>/abstract/<level>.lef``
+   * - Liberty at SS, TT and FF
+     - ``build/<level>/abstract/<level>_slow.lib``, ``_typical.lib`` and
+       ``_fast.lib``
+   * - netlist
+     - ``build/<level>/final.v``, and ``final_pg.v`` with the supply
+       connections
+   * - parasitics
+     - ``build/<level>/final.spef``, extracted from the routed layout
    * - SDC
-     - ``constraints/wce_tile.sdc`` for both modes (the mode is taken from
-       ``SIGNOFF_MODE``, and ``func`` by default)
-     - ``constraints/wce_top_func.sdc`` and ``constraints/wce_top_shift.sdc``
+     - ``build/<level>/final_func.sdc`` and ``final_shift.sdc``, one for each
+       mode, written from the final database with every value written out, so
+       that they read without the flow
+   * - sign-off reports
+     - ``build/signoff/<level>/``, timing among them
 
 The SRAMs are the kit's abstract macros. The kit provides their LEF and a
 typical-only Liberty view and no layout. The constraints derate their cell
@@ -92,17 +85,22 @@ Clocks
      - the ring node and its half of the register crossing
 
 The two clocks are asynchronous to each other, and you need no phase relation
-between them. The block generates no clock and contains no divider. The only
-paths between the domains are the block's own synchronizers, which the
+between them. Either clock may run slower than its functional period, in any
+ratio to the other. Each reset then lasts at least 75 ``clk`` and 7
+``ring_clk`` cycles. The block generates no clock and contains no divider. The
+only paths between the domains are the block's own synchronizers, which the
 constraints bound and exclude from hold.
 
 The clock insertion of ``clk`` must not exceed 595 ps from the ``clk`` pin to
 any flop or SRAM, tiles included. The block splits it into 165 ps inside each
 tile and 380 ps at the top to the tile clock pins, which reads about 572 ps
 with the 5 % late derate. The skew over tiles, top flops and SRAMs is at most
-100 ps. Use the insertion that the sign-off timing reports measure to balance
-the block against the neighbouring NPU partitions. It has not been measured
-yet, because the clock tree is not built.
+100 ps. On the layout of run top-e14 the clock reaches its 76,601 sinks 468.3
+to 561.5 ps after the pin at SS, with 93.2 ps of skew (run flat-e14). The tile
+clock pins are reached at 367.8 to 388.8 ps, over the 380 ps share at the
+latest tiles, and the tile's own tree adds 111.1 to 160.1 ps (runs top-e14 and
+tile-s2). Use the insertion that the sign-off timing reports measure to
+balance the block against the neighbouring NPU partitions.
 
 Resets
 ------
@@ -125,7 +123,8 @@ At power-up, use this sequence:
    ``ring_rst_n`` rises.
 
 The stream handshake outputs stay 0 until a job is started, and the ring node
-answers every access to a core register busy until the core is out of reset.
+answers every access to a core register busy until the core is out of reset,
+except a write to ``STATUS``.
 
 Start-up traffic
 ----------------
@@ -137,11 +136,14 @@ repeat it until the status is done. The streams accept nothing before the
 start.
 
 Once the job runs, send the activation windows and the kernels in the orders of
-the interface specification (sections "Jobs" to "Weight stream"). You can
-interleave the two streams freely, but once a kernel's header is sent the rest
-of that kernel must follow without waiting for results. You can hold
-``res_ready`` at 0 for any time. The engine then stalls and loses nothing. A
-core reset ends the job, so after one you configure and start the job again.
+the interface specification (sections "Jobs" to "Weight stream"). The engine
+holds only two kernels and two windows, so drive each input stream from a
+source that does not wait for the other input stream. Once a kernel's header
+is sent, the rest of that kernel must follow without waiting for results. Take
+results while input is sent. A result that is not taken stalls the engine,
+which loses nothing but then takes input only until its free kernel banks and
+activation sets are filled. A core reset ends the job, so after one you
+configure and start the job again.
 
 Scan
 ----
@@ -163,17 +165,18 @@ shift.
      - ``clk``
      - chain n mod 2 of tile n div 2 (tile 4i+j), then a share of the top's
        core flops
-     - about 2,340 flops
+     - about 2,390 flops
    * - 32
      - ``ring_clk``
      - the ring domain
-     - about 124 flops
+     - far shorter than chains 0 to 31
 
 The lengths follow from the flop counts in the specification (Mersin-WCE
-specification, section "Size"). A tile chain holds half of the tile's 4,381
-flops, and the 4,824 core flops of the top are shared over 32 chains, so one
-load takes about 23 us at 10 ns. Note that the chains are not yet stitched in
-the build. Until they are, the scan outputs of the RTL are tied low.
+specification, sections "Size" and "RTL freeze"). A tile chain holds half of
+the tile's 4,458 flops, and the top's 5,361 flops, less the ring domain's,
+are shared over 32 chains, so one load takes about 24 us at 10 ns. The scan
+shift simulation shifts patterns through all 33 chains of the top's final
+netlist and both chains of the tile's (run flat-e14).
 
 Port timing budgets
 -------------------
@@ -243,8 +246,10 @@ Each tile has its power pins on M5, and the top's grid joins them.
 
 The static IR drop must stay within 3 % per rail inside the block, measured
 from its M8 and M9 straps. The budget is split into 1.0 % in the tiles and
-2.0 % at the top, because their drops add. The drop in your own grid above the
-block comes on top of that. For IR analysis, count 5 mW for each
+2.0 % at the top, because their drops add, and sign-off measures 0.23 % in
+the tile and 1.08 % at the top (runs tile-r2 and top-s7). The drop in your own
+grid above the block comes on top of that. For IR analysis, count 5 mW for each
 ``fakeram_256x128`` and 8 mW for each ``fakeram7_256x256`` at full rate, which
-is 56 mW for the ten macros. No standard-cell power figure exists yet. The
-testbench's sustained workload run gives the activity for it.
+is 56 mW for the ten macros. Sign-off's power on the testbench's sustained
+workload at TT is 249.3 mW for the block, with each tile at its own 10.02 mW
+and the macros at these estimates (runs top-s7 and tile-s2).

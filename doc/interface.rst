@@ -70,10 +70,14 @@ Top-level ports
      - both
      - scan; ``scan_en`` is 0 in functional mode
 
+The periods in the table are the functional ones. Either clock may run slower
+than its functional period, in any ratio to the other.
+
 Streams, the ring and scan are sampled and driven on the rising edge of their
 clock. A stream beat is transferred in a cycle in which both ``valid`` and
 ``ready`` are 1. A source may raise ``valid`` at any time and must then hold
-the beat until it is taken. ``ready`` may rise and fall in any cycle.
+the beat until it is taken. A source may withdraw an offered beat while
+``rst_n`` is low. ``ready`` may rise and fall in any cycle.
 
 Jobs
 ----
@@ -82,16 +86,34 @@ A job is a sequence of W windows. For each window the engine produces K output
 channels, each a 16x16 block of INT8 results. The job's kernel size (5x5 or
 7x7), input channel count C (1 to 16), output channel count K (1 to 256) and
 window count W (1 to 65,535) are set in ``LAYER`` and ``WINDOWS`` and take
-effect when ``CONTROL.start`` is written. The job ends when its last result
-beat has left.
+effect when ``CONTROL.start`` is written. The job ends two ``clk`` cycles after
+its last result beat has left.
 
-Streams are accepted only while a job is running. You can send the streams in
-any interleaving, but each must follow its own order below:
+Streams are accepted only while a job is running, and each input stream takes
+only the job's own beats. Once the job's last activation beat or last kernel
+has been taken, ``act_ready`` or ``wgt_ready`` stays 0 until the next job
+starts, so that the next job's beats wait at the port. Each stream follows its
+own order:
 
 - activation stream: window 0, window 1, and so on, each C channels of 48 beats;
 - weight stream: for each window, the K kernels in output-channel order, each
   one header beat and 2R row beats (the kernels are sent again for every window);
 - result stream: for each window, the K output channels, each 16 beats.
+
+The engine holds two kernels and two windows at a time, so the streams wait
+for each other within these bounds:
+
+- The header of kernel n+2 is taken only after output channel n has taken its
+  last weights, both counted over the whole job.
+- The first beat of window w+2 is taken only after the last output channel of
+  window w has read its set.
+- A result that is not taken stalls the engine once the result queue and the
+  tile result registers are full. The engine then releases no kernel bank and
+  no activation set, so each input stream stops once it has filled the free
+  ones.
+
+Each input stream therefore needs a source that does not wait for the other
+input stream, and results must be taken while input is sent.
 
 A kernel must be sent completely once its header is sent, without waiting for
 results. The engine may stall in the middle of an output channel until the rest
@@ -254,16 +276,19 @@ unchanged. The data beat of a read request is ignored.
      - ``STATUS``
      - core
      - read
-     - bit 0: job running; bits 31:16: output channels sent in this job
+     - bit 0: job running; bits 31:16: output channels sent in this job,
+       cleared when a job starts and kept after it ends
 
 Unlisted bits read as 0 and ignore writes. ``LAYER`` and ``WINDOWS`` reset to
-0. A ``WINDOWS`` value of 0 is taken as 1. Writing 1 to ``CONTROL.start``
-while no job runs starts a job; while a job runs it has no effect. Writing
-``LAYER`` or ``WINDOWS`` during a job changes the next job.
+0. ``WINDOWS`` reads back as written, and 0 is taken as 1 when the job starts.
+Writing 1 to ``CONTROL.start`` while no job runs starts a job; while a job runs
+it has no effect. Writing ``LAYER`` or ``WINDOWS`` during a job changes the
+next job. ``RING_STATUS`` gives its bits as they are when its data beat is
+sampled.
 
 The core registers lie in the ``clk`` domain and are reached through one
-request/acknowledge crossing. Each access to a core register is answered as
-follows:
+request/acknowledge crossing. Each write to ``LAYER``, ``WINDOWS`` or
+``CONTROL`` and each read of a core register is answered as follows:
 
 .. list-table::
    :header-rows: 1
@@ -275,20 +300,29 @@ follows:
      - busy, no effect
      - busy, no effect
    * - idle, read data of this address held
-     - done; the held data is dropped
+     - done; the write is passed to the core and the held data is dropped
      - done, with the held data, which is then dropped
    * - idle, nothing held for this address
      - done; the write is passed to the core
      - busy; the read is passed to the core and its data held when it returns
 
 So you read a core register by repeating the read until the status is done.
-Held data is dropped when it is read or when its address is written, and it
-survives accesses to other addresses. The data beat of a response with status
-busy or status 2 is 0. A
-write answered done is executed in the core about 6 ``clk`` cycles and 3
-``ring_clk`` cycles later. An access answered busy has no effect, and you send
-it again. A write to ``ID``, ``RING_STATUS`` or ``STATUS`` is answered done and
-ignored. An address that is not listed is answered with status 2.
+Held data is dropped when it is read or when a write to its address is passed
+to the core, and it survives accesses to other addresses. The data beat of a
+response with status busy or status 2 is 0.
+
+An access that is passed to the core is pending from the ``ring_clk`` edge
+that samples its data beat. A write is executed in the core at the third
+``clk`` edge after that ``ring_clk`` edge, or one edge later if a
+synchronizer edge is lost. At the functional periods, a core access whose
+header is sampled at the first, second or third ``ring_clk`` edge after the
+data beat of the pending access is answered busy. An access answered busy
+because the core is in reset or an access is pending has no effect, and you
+send it again.
+
+A write to ``ID``, ``RING_STATUS`` or ``STATUS`` is ignored. It is answered
+done in every situation, and drops no held data. An address that is not
+listed is answered with status 2.
 
 Resets
 ------
@@ -296,7 +330,8 @@ Resets
 Both resets are asynchronous inputs, active low, and act synchronously through
 a two-flop synchronizer in each domain. Both clocks must run while either reset
 is asserted. Hold each reset low for at least 75 ``clk`` cycles and 7
-``ring_clk`` cycles (70 ns). This covers the slower domain's synchronizer, the
+``ring_clk`` cycles at the periods that the clocks run at, which is 70 ns at
+the functional periods. This covers the slower domain's synchronizer, the
 core reset pipeline into the tiles and the clearing of both halves of the
 register crossing.
 
@@ -319,11 +354,13 @@ register crossing.
        ``ring_rst_n`` falls (the fourth if the synchronizer resolves late)
        until a beat arrives after the reset ends
 
+Either reset drops all held read data.
+
 A core reset ends the job. Beats taken before it are lost, and results not yet
 sent are never sent. The core registers return to their reset values, so a job
 must be configured and started again. The ring keeps passing frames during a
 core reset, and answers every access to a core register busy until the core is
-out of reset.
+out of reset, except a write to ``STATUS``.
 
 A ring reset leaves the job and the core registers as they are. A core access
 that was passed to the core before the ring reset may be executed or dropped,
@@ -349,7 +386,8 @@ Where requests meet
      - Outcome
    * - core registers
      - a ring access while another is pending, or during a core reset
-     - the later access is answered busy and has no effect
+     - the later access is answered busy and has no effect, except a write to
+       ``STATUS``, which is answered done and ignored
    * - kernel bank port
      - a row fetch and a row write in the same cycle
      - the fetch is served; the write waits in the staging register for one

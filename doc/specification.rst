@@ -113,9 +113,11 @@ next channel's result is written.
 Steps run in the order of the weight stream: for each input channel, for each
 sub-kernel in row-major order of (oy, ox). An output channel takes 9 x 16 x 6
 = 864 cycles for 7x7 kernels and 4 x 16 x 6 = 384 for 5x5 kernels at 16 input
-channels. Fewer input channels shorten it in proportion, down to 32 cycles,
-the time to requantize 16 values and read 16 results out. Only a 5x5 layer with
-one input channel (24 cycles of compute) reaches that floor.
+channels, counted between the first result beats of consecutive output
+channels, across windows too, while both input streams keep up and
+``res_ready`` is 1. Fewer input channels shorten it in proportion, down to 32
+cycles, the time to requantize 16 values and read 16 results out. Only a 5x5
+layer with one input channel (24 cycles of compute) reaches that floor.
 
 ``MULTIPLIERS`` is 6 and the RTL supports only 6. More than seven multipliers
 cannot be fed, because one activation set reads 512 bits per cycle and M
@@ -356,7 +358,8 @@ cycle of the bank's port. A fetch has priority on the port. Rows come at most
 every two cycles and a fetch is never issued in the cycle after a fetch, so a
 staged row waits at most one cycle. A row counts as written after its write.
 ``wgt_ready`` is computed a cycle ahead and is 0 while the next beat would be a
-header for a bank that is still busy.
+header for a bank that is still busy, and once the job's last kernel has been
+taken. The store counts the job's kernels by their headers for that.
 
 The reader fetches rows into a two-row FIFO and selects one group per cycle
 from its head row. A fetch is issued when all of the following hold:
@@ -501,7 +504,8 @@ Units
    * - ring node
      - ``wce_ring_node``
      - ``ring_clk`` domain; passes each ring beat through one register;
-       executes frames addressed to it
+       executes frames addressed to it and holds read data for each core
+       register
    * - configuration
      - ``wce_config``
      - core-domain registers, written and read from the ring through a
@@ -799,7 +803,10 @@ is 79 % over its estimate of 14,000 and places several thousand hold buffers
 at the macro inputs on top of this. Both stay within 1.5 times the planned
 sizes that the sign-off limits state (50,000 and 28,000 cells). The split of
 the top's flops by unit below comes from an earlier generic synthesis that
-keeps the hierarchy.
+keeps the hierarchy, with the flops that commit ``0c26476`` added to the ring
+node (99, and three clock gates) and the kernel store (34) counted from the
+RTL. The flow's synthesis of that RTL gives the top 25,940 cells and 5,494
+flops, 133 more than before.
 
 .. list-table::
    :header-rows: 1
@@ -814,7 +821,7 @@ keeps the hierarchy.
      - 1,119
      - 9
    * - kernel store
-     - 974
+     - 1,008
      - 12
    * - distribution and weight broadcast
      - 928
@@ -823,8 +830,8 @@ keeps the hierarchy.
      - 278
      - 1
    * - ring node
-     - 124
-     - 5
+     - 223
+     - 8
    * - configuration
      - 68
      - 4
@@ -837,7 +844,10 @@ RTL freeze
 
 The RTL is frozen at commit ``7c8df77`` (the readout pipelined for placement).
 From there on an RTL change needs a reason from a report, a review finding or a
-failing test, and the change's record names it. The outlines below follow from
+failing test, and the change's record names it. Commit ``0c26476`` changed the ring
+node and the kernel store of the top for three failing bench tests
+(``ring_answers``, ``ring_held`` and ``weight_end``), and the tile's RTL has not
+changed since the freeze. The outlines below follow from
 the synthesized cell areas at the starting utilizations.
 
 .. list-table::

@@ -454,14 +454,14 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - clean-1
      - both
-     - ``make signoff`` from a clean clone of commit 49d9c5e (own build folder); in progress, in the top's detailed routing when recorded
+     - ``make signoff`` from a clean clone of commit 49d9c5e (own build folder), to the top's global routing; its build folder then carried on with runs top-c6a to top-r4
      - tile +9.6; top -44.4 at global routing
      - tile 0.0; top -342.0
      - tile +8.1; top -7.0
      - not run
      - tile 0 router markers
      - tile equal to tile-c28; top flat estimate 517.8 to 590.2 ps after the tree, 509.5 to 617.1 ps at global routing
-     - README status
+     - :doc:`top_route`
    * - top-c6a
      - ``wce_top``
      - clock tree stage on run clean-1's placement, each far tile's clock buffer moved beside its pin (one node a row)
@@ -641,7 +641,7 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not read
      - not reached
      - tile's final database, netlist and three Liberty views and LEF, and the top's synthesized netlist and floorplan, tree and global routing databases byte-identical to top-e14's build; the tile's GDS and SPEF differ only in their dates
-     - README status
+     - :doc:`top_route`
    * - flat-e14
      - both
      - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)
@@ -650,7 +650,7 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - +17.3 SS, +11.3 FF; shift +21.1 SS, +7.2 FF
      - not run
      - not run
-     - FLAT TIMING PASS alone; clock 468.3 to 561.5 ps at SS, skew 93.2 ps; stall +210.1 ps setup, +109.3 ps hold at worst; scan shift 33 and 2 chains PASS, four-state 4 of 4 PASS, SLVT 4.0 %
+     - FLAT TIMING PASS alone; clock 468.3 to 561.5 ps at SS, skew 93.2 ps; stall +210.1 ps setup, +109.3 ps hold at worst; scan shift 33 and 2 chains PASS; four-state check on the RTL 4 of 4 PASS, on the netlists not run; SLVT 4.0 %
      - :doc:`top_route`
    * - flat-e13
      - both

@@ -354,3 +354,10 @@ power 10.02 mW (tile-s1: 10.35 mW), gate-level simulation 24 of 24.
 
 From this record on, the tile's flow builds this tree (``flow/tile/cts.tcl``).
 Not run on tile-c28: the flat timing with a top, and the top itself.
+
+Run tile-s2 is a whole sign-off run with ``--record`` (17 min) on run
+clean-1's tile, which the flow built with this tree to tile-c28's figures. It
+reads SIGNOFF PASS with 26 checks: setup +9.6 ps, hold +8.1 ps, 10.02 mW,
+5,616 um2 of cells on a 9,553 um2 die, and no judged DRC marker (10,631 in
+rules that stock blocks break too). The DRC deck ran on 36 of the die's 100
+windows. It wrote the tile's rows of ``runs/signoff.csv``.
