@@ -50,7 +50,7 @@ module wce_ring_node (
   logic [2:0] frame_select;
   logic [1:0] frame_register;
   logic [3:0] held_valid;
-  logic [3:0][31:0] held_data;
+  logic [31:0] held_data [4];
 
   // synchronizers
   wce_sync u_sync_ring_reset (
@@ -287,12 +287,16 @@ module wce_ring_node (
   end
 
   // held read data, one entry for each core register
+  logic [3:0] held_enable;
+
+  assign held_enable = {4{held_capture}} & (4'b0001 << request_address[1:0]);
+
   for (genvar entry = 0; entry < 4; entry++) begin : g_held
     logic held_clock;
 
     wce_clock_gate u_gate_held (
       .clk     (ring_clk),
-      .enable  (held_capture & (request_address[1:0] == entry)),
+      .enable  (held_enable[entry]),
       .scan_en (scan_en),
       .gclk    (held_clock)
     );
