@@ -146,22 +146,23 @@ module wce_kernel_store (
   assign bank_write = {write_now & staged_bank, write_now & ~staged_bank};
 
   // weight ready, one cycle ahead
-  // A header waits while its bank is held and after the job's last kernel. The end of the
-  // job's kernels comes from registers and joins each bank term, so that the path from
-  // wgt_valid keeps its depth.
-  logic next_header;
-  logic next_write_bank;
-  logic next_kernels_taken;
-  logic [1:0] header_blocked;
-  logic next_header_blocked;
+  // A header waits while its bank is held, and no beat is taken after the job's last
+  // kernel. Both outcomes, with and without a take in this cycle, come from registers, so
+  // that wgt_valid only selects between them.
+  logic [1:0] bank_held;
+  logic held_blocked;
+  logic taken_blocked;
+  logic ready_held;
+  logic ready_taken;
   logic ready_next;
 
-  assign next_header = write_header ? ~beat_take : (high_take & channel_done);
-  assign next_write_bank = (high_take & channel_done) ? ~write_bank : write_bank;
-  assign next_kernels_taken = write_header ? kernels_taken : writing_last_kernel;
-  assign header_blocked = (bank_busy & ~release_bank) | {2{next_kernels_taken}};
-  assign next_header_blocked = next_write_bank ? header_blocked[1] : header_blocked[0];
-  assign ready_next = job_running & ~(next_header & next_header_blocked);
+  assign bank_held = bank_busy & ~release_bank;
+  assign held_blocked = write_header & ((write_bank ? bank_held[1] : bank_held[0]) | kernels_taken);
+  assign taken_blocked = ~write_header & write_second & channel_done
+                       & ((write_bank ? bank_held[0] : bank_held[1]) | writing_last_kernel);
+  assign ready_held = job_running & ~held_blocked;
+  assign ready_taken = job_running & ~taken_blocked;
+  assign ready_next = beat_take ? ready_taken : ready_held;
 
   logic ready_clock;
 
