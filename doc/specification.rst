@@ -805,8 +805,8 @@ sizes that the sign-off limits state (50,000 and 28,000 cells). The split of
 the top's flops by unit below comes from an earlier generic synthesis that
 keeps the hierarchy, with the flops that commit ``0c26476`` added to the ring
 node (99, and three clock gates) and the kernel store (34) counted from the
-RTL. The flow's synthesis of that RTL gives the top 25,940 cells and 5,494
-flops, 133 more than before.
+RTL. The flow's synthesis of commit ``8d9158e`` gives the top 25,926 cells and
+5,494 flops, 133 more than before.
 
 .. list-table::
    :header-rows: 1

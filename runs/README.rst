@@ -642,6 +642,46 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not reached
      - tile's final database, netlist and three Liberty views and LEF, and the top's synthesized netlist and floorplan, tree and global routing databases byte-identical to top-e14's build; the tile's GDS and SPEF differ only in their dates
      - :doc:`top_route`
+   * - tile-r3
+     - ``wce_tile``
+     - the tile built again on a new machine from an empty build folder (commit c0a5be5's flow, the tile's RTL unchanged)
+     - +9.6
+     - 0.0
+     - +8.1
+     - not read
+     - 0 router markers
+     - tile-s2's figures; hand-off SDCs of both modes written
+     - :doc:`top_route`
+   * - tile-s3
+     - ``wce_tile``
+     - whole sign-off run on tile-r3 (``-j 4``, about 58 min beside the top's build)
+     - +9.6
+     - 0.0
+     - +8.1
+     - 0
+     - 0 judged (36 of 100 windows)
+     - SIGNOFF PASS, 27 checks; record 18 of 18; 10.02 mW
+     - :doc:`top_route`
+   * - top-r7
+     - ``wce_top``
+     - the top of commit fc7575e (ring node and kernel store changed) on tile-r3's views, to global routing; detailed routing stopped in its first minutes
+     - -24.1 at global routing
+     - -121.0
+     - -17.8
+     - none reported
+     - not reached
+     - 25,930 cells and 5,494 flops at synthesis; flat estimate 487.7 to 577.4 ps; the path from wgt_valid to wgt_ready found lengthened by the RTL change
+     - :doc:`top_route`
+   * - top-r8
+     - ``wce_top``
+     - the top of commit 8d9158e (wgt_ready formed from two register-fed terms), from synthesis; in progress when recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`top_route`
    * - flat-e14
      - both
      - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)
