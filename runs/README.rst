@@ -674,13 +674,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - top-r8
      - ``wce_top``
-     - the top of commit 8d9158e (wgt_ready formed from two register-fed terms), from synthesis; in progress when recorded
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - the top of commit 8d9158e (wgt_ready formed from two register-fed terms), from synthesis through detailed routing (7,640 s, 12 threads, 32.7 GB); the ECO's rounds in progress when recorded
+     - -56.0 at global routing; -34.0 extracted before the ECO
+     - -577.3; -286.9
+     - -14.4 at global routing
+     - none reported
+     - 0 router markers after 5 passes
+     - 25,926 cells at synthesis; flat estimate 468.0 to 581.8 ps at global routing; 358 slew pins before the ECO
      - :doc:`top_route`
    * - flat-e14
      - both

@@ -92,12 +92,15 @@ writes its database and reports under `build/`.
 
 Open items and known weaknesses, each with the run that measured it:
 
-- The top of the present RTL (commit `8d9158e`) is not yet laid out or signed
-  off (run top-r8 in progress). Its hand-off views (`make handoff`), sign-off
-  and the project's own scripts on it have not run. The figures of the top in
-  the table above are those of top-e14, built from the RTL before commit
-  `0c26476`. The tile, whose RTL did not change, was built again on this
-  machine to the same figures and signed off again (runs tile-r3, tile-s3).
+- The top of the present RTL (commit `8d9158e`) is routed but not yet
+  repaired or signed off. Run top-r8 routed it with no router marker, and
+  its extraction reads WNS -34.0 ps and 358 pins over the slew limit before
+  the ECO's rounds, which had not finished. Its hand-off views
+  (`make handoff`), sign-off and the project's own scripts on it have not
+  run. The figures of the top in the table above are those of top-e14, built
+  from the RTL before commit `0c26476`. The tile, whose RTL did not change,
+  was built again on this machine to the same figures and signed off again
+  (runs tile-r3, tile-s3).
 - `make signoff` has not yet run from a clean checkout through the top. The
   last such build (run clean-2) came out byte-identical to the build of
   top-e14 up to the top's global routing and was then ended by the memory
