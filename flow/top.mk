@@ -114,11 +114,8 @@ $(TOP)/8_eco_2.odb: export ECO_ROUND := 2
 $(TOP)/8_eco_2.odb: $(TOP)/8_eco.odb $(BUILD)/stamps/top_eco.sum
 	$(call top_stage,8_eco_2,eco)
 
-# A third round repairs what the second round's routing left. On run top-e13 the second round
-# ended with 2 pins over the slew limit at SS, on two tile result nets of about 112 um whose
-# wires it kept but whose extracted wire capacitance rose from 21.3 and 34.5 fF to 33.9 and
-# 40.2 fF once their neighbours were routed again (194.3 and 277.2 ps before, 350.9 and
-# 325.9 ps after).
+# A third round repairs what the second round's routing left: nets whose kept wires gain
+# coupling when their neighbours are routed again can cross the slew limit.
 $(TOP)/8_eco_3.odb: TOP_THREADS := 12
 $(TOP)/8_eco_3.odb: export ECO_ROUND := 3
 $(TOP)/8_eco_3.odb: $(TOP)/8_eco_2.odb $(BUILD)/stamps/top_eco.sum
