@@ -133,6 +133,18 @@ Open items and known weaknesses, each with the run that measured it:
   the functional mode alone.
 - The bench sees the design only at its ports, so stalls in each cycle of a
   step are reached by construction and not observed.
+- Held read data has no age limit. A read that is answered busy leaves the
+  core's data held until its address is read or written, so a later read of
+  `CONTROL` or `STATUS` is answered done with data taken before, for example
+  before the job ended. The interface states when held data is dropped but
+  not how old it may be. No bench test shows the case.
+- `STATUS` bits 31:16 count the output channels sent in 16 bits, so they wrap
+  once K x W of a job exceeds 65,535. The interface does not state the wrap.
+- No bench test starts a job within the two `clk` cycles after the previous
+  job's last result beat, in which that job still counts as running: the
+  bench writes `CONTROL.start` only once `CONTROL` reads 0.
+- The bench test `weight_end` checks which weight beats are taken and when,
+  not the level of `wgt_ready` in cycles where the source offers no beat.
 - The mutant checks catch 30 of 30 mutants at each level, and 19 of 20
   control mutants of the top with the extra bench run `test=long`, or 18 of
   20 at a release, where only the design's own bench counts (run top-m3). The
