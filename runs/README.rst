@@ -682,6 +682,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers after 5 passes
      - 25,926 cells at synthesis; flat estimate 468.0 to 581.8 ps at global routing; 358 slew pins before the ECO
      - :doc:`top_route`
+   * - top-e15
+     - ``wce_top``
+     - ECO rounds on top-r8 (``make handoff``, 12 threads, alone); first round 10,281 s, 38.1 GB; second round in progress when recorded
+     - +21.9 extracted after round 1 (before: -34.0)
+     - 0.0
+     - -16.3 at SS after round 1 (before: -25.0)
+     - not read
+     - 0 router markers after round 1
+     - 23 slew pins after round 1 (before: 369 slew or capacitance); flat estimate 464.0 to 535.8 ps, spread 71.8 ps; tile pins 354.7 to 375.7 ps
+     - :doc:`top_route`
    * - flat-e14
      - both
      - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)
