@@ -684,13 +684,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - top-e15
      - ``wce_top``
-     - ECO rounds on top-r8 (``make handoff``, 12 threads, alone); first round 10,281 s, 38.1 GB; second round in progress when recorded
-     - +21.9 extracted after round 1 (before: -34.0)
+     - ECO rounds 1 and 2 on top-r8 (``make handoff``, 12 threads, alone; 10,281 s and 10,578 s, 38.3 GB); round 3 stopped in its first minutes
+     - +16.8 extracted after round 2 (round 1: +21.9; before: -34.0)
      - 0.0
-     - -16.3 at SS after round 1 (before: -25.0)
+     - -14.9 at SS after round 2 (round 1: -16.3; before: -25.0)
      - not read
-     - 0 router markers after round 1
-     - 23 slew pins after round 1 (before: 369 slew or capacitance); flat estimate 464.0 to 535.8 ps, spread 71.8 ps; tile pins 354.7 to 375.7 ps
+     - 0 router markers after each round
+     - 4 slew pins after round 2 (round 1: 23; before: 369 slew or capacitance); flat estimate 465.1 to 536.6 ps, spread 71.6 ps; tile pins 355.6 to 376.5 ps
      - :doc:`top_route`
    * - flat-e14
      - both

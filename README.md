@@ -94,10 +94,10 @@ Open items and known weaknesses, each with the run that measured it:
 
 - The top of the present RTL (commit `8d9158e`) is routed and in its ECO
   rounds, and not yet signed off. Run top-r8 routed it with no router marker
-  (WNS -34.0 ps and 358 pins over the slew limit on its extraction). The
-  ECO's first round (run top-e15) left WNS +21.9 ps, hold -16.3 ps and 23
-  pins over the slew limit, which its later rounds repair; those rounds had
-  not finished. Its hand-off views
+  (WNS -34.0 ps and 358 pins over the slew limit on its extraction). After
+  the ECO's second round (run top-e15) its extraction reads WNS +16.8 ps,
+  hold -14.9 ps (an activation input at SS) and 4 pins over the slew limit;
+  the third round, which repairs those, has not run. Its hand-off views
   (`make handoff`), sign-off and the project's own scripts on it have not
   run. The figures of the top in the table above are those of top-e14, built
   from the RTL before commit `0c26476`. The tile, whose RTL did not change,
