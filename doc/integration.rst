@@ -8,12 +8,12 @@ banks. You instantiate ``wce_top`` alone. The tile views are delivered as well,
 because flat timing and the power grid of the block need them.
 
 The tile's present layout has passed a whole sign-off run (run tile-s3, on
-run tile-r3, with the figures of tile-s2). The top passed a whole sign-off
-run in run top-s7 and the project's flat timing in run flat-e14, but that
-layout was built from the RTL before commit ``0c26476``, which changed the
-top's ring node and kernel store. The top of the present RTL is routed and in
-its ECO rounds (runs top-r8 and top-e15); it has not been signed off, and
-its hand-off views have not been built. Figures of the top below come from
+run tile-r3, with the figures of tile-s2). The top of the present RTL is
+routed and repaired by three rounds of an ECO (runs top-r8 and top-e15), and
+its hand-off views are built from that layout; it has not yet passed a
+sign-off run. The top's last sign-off (run top-s7) and flat timing (run
+flat-e14) were on a layout of the RTL before commit ``0c26476``, which changed
+the top's ring node and kernel store. Figures of the top below come from
 top-e14's layout unless a run says otherwise. Every measured figure below
 comes from a run named in the project's table of runs. The cell and flop counts in the specification come
 from the flow's synthesis, and every SRAM figure rests on the kit's
@@ -35,26 +35,26 @@ is ``wce_tile`` or ``wce_top``.
      - Present state
    * - GDS
      - ``build/<level>/final.gds``
-     - tile: built (run tile-r3); top: not built from the present RTL
+     - tile: built (run tile-r3); top: built (run top-e15)
    * - LEF
      - ``build/<level>/abstract/<level>.lef``
-     - tile: built (run tile-r3); top: not built yet
+     - tile: built (run tile-r3); top: built (run top-e15)
    * - Liberty at SS, TT and FF
      - ``build/<level>/abstract/<level>_slow.lib``, ``_typical.lib`` and
        ``_fast.lib``
-     - tile: built (run tile-r3); top: not built yet
+     - tile: built (run tile-r3); top: built (run top-e15)
    * - netlist
      - ``build/<level>/final.v``, and ``final_pg.v`` with the supply
        connections
-     - tile: built (run tile-r3); top: not built from the present RTL
+     - tile: built (run tile-r3); top: built (run top-e15)
    * - parasitics
      - ``build/<level>/final.spef``, extracted from the routed layout
-     - tile: built (run tile-r3); top: not built from the present RTL
+     - tile: built (run tile-r3); top: built (run top-e15)
    * - SDC
      - ``build/<level>/final_func.sdc`` and ``final_shift.sdc``, one for each
        mode, written from the final database with every value written out, so
        that they read without the flow
-     - tile: built (run tile-r3); top: not built yet
+     - tile: built (run tile-r3); top: built (run top-e15)
    * - sign-off reports
      - ``build/signoff/<level>/``, timing among them
      - tile: SIGNOFF PASS (run tile-s3); top: not run on the present RTL

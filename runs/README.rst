@@ -684,13 +684,13 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - :doc:`top_route`
    * - top-e15
      - ``wce_top``
-     - ECO rounds 1 and 2 on top-r8 (``make handoff``, 12 threads, alone; 10,281 s and 10,578 s, 38.3 GB); round 3 stopped in its first minutes
-     - +16.8 extracted after round 2 (round 1: +21.9; before: -34.0)
+     - ECO rounds 1 to 3 on top-r8 (``make handoff``, 12 threads, alone; 10,281 s, 10,578 s and 9,176 s, 39.1 GB), final stage (584 s), GDS and hand-off views
+     - +38.6 extracted after round 3 (round 2: +16.8; round 1: +21.9; before: -34.0)
      - 0.0
-     - -14.9 at SS after round 2 (round 1: -16.3; before: -25.0)
+     - +6.3 at FF after round 3 (round 2: -14.9; round 1: -16.3; before: -25.0)
      - not read
      - 0 router markers after each round
-     - 4 slew pins after round 2 (round 1: 23; before: 369 slew or capacitance); flat estimate 465.1 to 536.6 ps, spread 71.6 ps; tile pins 355.6 to 376.5 ps
+     - 0 slew pins after round 3 (round 2: 4; round 1: 23; before: 369 slew or capacitance); flat estimate 465.0 to 536.6 ps, spread 71.5 ps; tile pins 355.4 to 376.5 ps; stall setup +166.9 ps at worst
      - :doc:`top_route`
    * - flat-e14
      - both

@@ -92,17 +92,15 @@ writes its database and reports under `build/`.
 
 Open items and known weaknesses, each with the run that measured it:
 
-- The top of the present RTL (commit `8d9158e`) is routed and in its ECO
-  rounds, and not yet signed off. Run top-r8 routed it with no router marker
-  (WNS -34.0 ps and 358 pins over the slew limit on its extraction). After
-  the ECO's second round (run top-e15) its extraction reads WNS +16.8 ps,
-  hold -14.9 ps (an activation input at SS) and 4 pins over the slew limit;
-  the third round, which repairs those, has not run. Its hand-off views
-  (`make handoff`), sign-off and the project's own scripts on it have not
-  run. The figures of the top in the table above are those of top-e14, built
-  from the RTL before commit `0c26476`. The tile, whose RTL did not change,
-  was built again on this machine to the same figures and signed off again
-  (runs tile-r3, tile-s3).
+- The top of the present RTL (commit `8d9158e`) is routed (run top-r8) and
+  repaired by three rounds of the ECO (run top-e15): its final stage reads
+  WNS +38.6 ps, TNS 0 and hold +6.3 ps at FF on its own extraction, with no
+  pin over its slew or capacitance limit and no router marker. `make handoff`
+  wrote all of its views. Its sign-off run and the project's own scripts on it
+  have not finished. The figures of the top in the table above are those of
+  top-e14, built from the RTL before commit `0c26476`. The tile, whose RTL
+  did not change, was built again on this machine to the same figures and
+  signed off again (runs tile-r3, tile-s3).
 - `make signoff` has not yet run from a clean checkout through the top. The
   last such build (run clean-2) came out byte-identical to the build of
   top-e14 up to the top's global routing and was then ended by the memory
