@@ -185,10 +185,10 @@ shift.
 
 The lengths follow from the flop counts in the specification (Mersin-WCE
 specification, sections "Size" and "RTL freeze"). A tile chain holds half of
-the tile's 4,458 flops, and the top's 5,361 flops, less the ring domain's,
+the tile's 4,458 flops, and the top's 5,494 flops, less the ring domain's,
 are shared over 32 chains, so one load takes about 24 us at 10 ns. The scan
 shift simulation shifts patterns through all 33 chains of the top's final
-netlist and both chains of the tile's (run flat-e14).
+netlist and both chains of the tile's (run flat-e15).
 
 Port timing budgets
 -------------------

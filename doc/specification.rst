@@ -848,7 +848,8 @@ failing test, and the change's record names it. Commit ``0c26476`` changed the r
 node and the kernel store of the top for three failing bench tests
 (``ring_answers``, ``ring_held`` and ``weight_end``), and the tile's RTL has not
 changed since the freeze. The outlines below follow from
-the synthesized cell areas at the starting utilizations.
+the synthesized cell areas at the starting utilizations, for the tile at the
+freeze and for the top after that change (run top-r8).
 
 .. list-table::
    :header-rows: 1
@@ -864,12 +865,13 @@ the synthesized cell areas at the starting utilizations.
      - 93.42 x 93.42 um
      - 97.74 x 97.74 um
    * - ``wce_top``
-     - 3,254 um\ :sup:`2` of cells and 169,672 um\ :sup:`2` of tiles and SRAMs
+     - 3,321 um\ :sup:`2` of cells and 169,672 um\ :sup:`2` of tiles and SRAMs
      - 52.0 % (52 % planned)
-     - 509.76 x 652.59 um
-     - 514.08 x 656.91 um, height 1.278 times the width
+     - 510.03 x 652.32 um
+     - 514.35 x 656.64 um, height 1.277 times the width
 
-The top's synthesis at the freeze has 25,489 cells and 5,361 flops without the
-tiles (run top-r1). The tile's core side is rounded up to the 0.27 um row grid,
+The top's synthesis has 25,926 cells and 5,494 flops without the tiles (run
+top-r8); at the freeze it had 25,489 cells and 5,361 flops, in an outline of
+514.08 x 656.91 um (run top-r1). The tile's core side is rounded up to the 0.27 um row grid,
 and the top's outline is set by the tile array, the spine and the macro row,
 so both land within 0.1 % of their planned utilization.

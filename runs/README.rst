@@ -692,6 +692,26 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - 0 router markers after each round
      - 0 slew pins after round 3 (round 2: 4; round 1: 23; before: 369 slew or capacitance); flat estimate 465.0 to 536.6 ps, spread 71.5 ps; tile pins 355.4 to 376.5 ps; stall setup +166.9 ps at worst
      - :doc:`top_route`
+   * - top-s8
+     - ``wce_top``
+     - whole sign-off run on top-e15's layout (``-j 8``); ended by the memory killer after about 68 min, in its DRC windows, with scan shift and flat timing beside it
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - no verdict; lock to grid PASS except crossings FAIL (the read data's crossing listed under its name before commit 0c26476: 128 unlisted flops); entry renamed after the run
+     - :doc:`top_route`
+   * - flat-e15
+     - both
+     - the project's scripts on top-e15's final views; flat timing beside sign-off run top-s8 (``FLAT_JOBS=1``)
+     - +5,425.3 flat, shift at SS only
+     - 0.0 flat, shift at SS only
+     - shift +22.5 SS; func SS, func FF and shift FF ended by the memory killer
+     - not run
+     - not run
+     - FLAT TIMING FAIL (3 sessions killed); shift SS clock 465.0 to 549.0 ps, skew 84.0 ps; scan shift 33 and 2 chains PASS; four-state check on the RTL 4 of 4 PASS; SLVT 3.6 % top, 17.6 % tile
+     - :doc:`top_route`
    * - flat-e14
      - both
      - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)

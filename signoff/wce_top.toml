@@ -139,8 +139,8 @@ reason = "The request fields are loaded at or before the ring_clk edge that inve
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.acknowledge_data"]
-to = ["u_ring_node.held_data"]
-reason = "acknowledge_data is loaded at the clk edge that inverts acknowledge_toggle and is held until the next read request. The ring node takes it through u_gate_held, whose enable is the synchronized acknowledge against acknowledge_seen and a read."
+to = ["u_ring_node.g_held[*].entry_data"]
+reason = "acknowledge_data is loaded at the clk edge that inverts acknowledge_toggle and is held until the next read request. The ring node takes it into the held entry of the read's register, through that entry's u_gate_held, whose enable is the synchronized acknowledge against acknowledge_seen, a read, and the entry decoded from the request's address."
 
 # Long job
 # A job of 16,385 windows takes about 790,000 cycles, so it runs in a bench of its own, outside

@@ -7,7 +7,7 @@ INT8 block per output channel and 24x24 input window. It is implemented in
 ASAP7 at 943 ps as sixteen copies of one hardened tile (`wce_tile`) under a
 top level (`wce_top`) with ten SRAM macros.
 
-![Routed top level, the metal layers of run top-e14's GDS](runs/top_final.png)
+![Routed top level, the metal layers of run top-e15's GDS](runs/top_final.png)
 
 The tile (`wce_tile`) is signed off: a whole sign-off run with the flow's
 own clock tree reads SIGNOFF PASS (run tile-s2). The top (`wce_top`) is built
@@ -19,7 +19,8 @@ routing, DRC, LVS and IR drop clean), and the project's flat timing passes on
 it (run flat-e14: clock insertion 468.3 to 561.5 ps at SS against 595 ps,
 skew 93.2 ps). That layout was built from the RTL before commit `0c26476`,
 which changed the top's ring node and kernel store. The top of the present RTL
-is being laid out again and has not been signed off (see Status).
+is laid out and repaired, with all of its hand-off views built (run top-e15),
+and has not yet passed a whole sign-off run (see Status).
 
 ## Targets and measured results
 
@@ -32,8 +33,8 @@ is being laid out again and has not been signed off (see Status).
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
 | results | bit-exact to the model, stalls at random cycles | all bench runs pass | sign-off `bench` |
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
-| top outline | height at most 1.3 x width, 52 % | 514.08 x 656.91 um (1.278), 52.0 % | top-r1 |
-| SLVT share | at most 32 % of cells per level | tile 18.2 % placed; top 4.0 % of 35,050 cells routed (`scripts/vt_share.tcl` on top-e14's final database) | tile-r1, top-e14 |
+| top outline | height at most 1.3 x width, 52 % | 514.35 x 656.64 um (1.277), 52.0 % | top-r8 |
+| SLVT share | at most 32 % of cells per level | `scripts/vt_share.tcl` on the final databases: tile 17.6 % of 41,703 cells, top 3.6 % of 36,026 | tile-r3, top-e15 |
 | clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e14's final views: 468.3 to 561.5 ps at SS over 76,601 sinks, met (top-e13: 559.1 ps); tile pins 367.8 to 388.8 ps in top-e14's final stage report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e14, top-e14, tile-s2 |
 | clock skew | 100 ps | tile 45 ps (sign-off); flat 93.2 ps at SS and 83.9 ps at FF on top-e14's final views, met; sign-off's own figure at the top 74.6 ps | tile-r2, flat-e14, top-s7 |
 | stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +210.1 ps at SS, hold +109.3 ps at FF at worst, every tile positive; the flat run passes | flat-e14 |
@@ -41,8 +42,8 @@ is being laid out again and has not been signed off (see Status).
 | power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s6 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
-the plan's estimate of 25,000, and the top 25,489 cells and 5,361 flops
-without the tiles, against 14,000. The RTL is frozen at commit `7c8df77`, with one later change of
+the plan's estimate of 25,000, and the top 25,926 cells and 5,494 flops
+without the tiles (run top-r8), against 14,000. The RTL is frozen at commit `7c8df77`, with one later change of
 the top's RTL for three failing bench tests (commit `0c26476`), and
 the specification's sections on size and RTL freeze give both outlines.
 
@@ -74,8 +75,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 The scan shift simulation runs as `bash scripts/scan_shift.sh` once both final
 netlists exist.
-A whole sign-off run of the top takes about 2 h 40 min and up to 38 GB of
-memory (run top-s1), so run nothing large beside it.
+A whole sign-off run of the top takes about 2 h 40 min and over 41 GB of
+memory (runs top-s1, top-s8), so run nothing beside it: run top-s8 was ended
+by the memory killer with a 2 GB simulation beside it.
 
 `make` redoes a stage only when the content of its inputs changes. Every stage
 writes its database and reports under `build/`.
@@ -96,8 +98,14 @@ Open items and known weaknesses, each with the run that measured it:
   repaired by three rounds of the ECO (run top-e15): its final stage reads
   WNS +38.6 ps, TNS 0 and hold +6.3 ps at FF on its own extraction, with no
   pin over its slew or capacitance limit and no router marker. `make handoff`
-  wrote all of its views. Its sign-off run and the project's own scripts on it
-  have not finished. The figures of the top in the table above are those of
+  wrote all of its views. It has not passed a whole sign-off run: run top-s8
+  passed every item up to the supply grid except crossings, whose entry for
+  the ring node's held read data named the flops before commit `0c26476`
+  (renamed since), and was then ended by the memory killer in its DRC.
+  The flat timing on this layout has not run alone (run flat-e15: only the
+  shift-mode SS session finished, hold +22.5 ps, skew 84.0 ps); its scan
+  shift, SLVT share and four-state check on the RTL pass. The figures of the
+  top in the table above, but for its outline and SLVT share, are those of
   top-e14, built from the RTL before commit `0c26476`. The tile, whose RTL
   did not change, was built again on this machine to the same figures and
   signed off again (runs tile-r3, tile-s3).
@@ -105,20 +113,20 @@ Open items and known weaknesses, each with the run that measured it:
   last such build (run clean-2) came out byte-identical to the build of
   top-e14 up to the top's global routing and was then ended by the memory
   killer. The rest takes about 7 h alone on the machine.
-- The tile clock pins are reached at 367.8 to 388.8 ps (top-e14's final
-  stage), over the plan's 380 ps at the latest tiles. The ECO's tile balance
-  delays each tile pin up to the latest top register less the tile's own
-  insertion and does not hold the pins to 380 ps. The flat insertion meets
-  its 595 ps (run flat-e14).
+- The ECO's tile balance delays each tile pin up to the latest top register
+  less the tile's own insertion and does not hold the pins to the plan's
+  380 ps. On top-e15's final stage they are reached at 355.4 to 376.5 ps,
+  under it; on top-e14's they were 367.8 to 388.8 ps, over it at the latest
+  tiles, with the flat insertion within its 595 ps (run flat-e14).
 - Sign-off's DRC deck checks a draw of the 10 um windows, as the tool does for
   a die of this size: 687 of the top's 3,432 (run top-s7) and 36 of the
   tile's 100 (run tile-s2). It did not check the other windows.
 - The four-state check (`make xcheck`, `scripts/xcheck.sh`) runs on the RTL.
   It compiles the top's RTL file list with the project's models of the
   clock-gate cell and the SRAMs, takes no netlist, and passes 4 of 4 seeds
-  (run flat-e14). The four-state check of the gate-level netlists has not
+  (run flat-e15). The four-state check of the gate-level netlists has not
   been run. The scan shift simulation runs on the final netlists and passes
-  on all 33 top chains and both tile chains (run flat-e14).
+  on all 33 top chains and both tile chains (run flat-e15).
 - The port budgets count from the mean clock arrival. With the 5 % derates
   on about 550 ps of insertion, the launch and capture clocks of a port path
   differ by up to about 100 ps, which leaves a narrow window for the
