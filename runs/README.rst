@@ -712,6 +712,36 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - FLAT TIMING FAIL (3 sessions killed); shift SS clock 465.0 to 549.0 ps, skew 84.0 ps; scan shift 33 and 2 chains PASS; four-state check on the RTL 4 of 4 PASS; SLVT 3.6 % top, 17.6 % tile
      - :doc:`top_route`
+   * - top-s9
+     - ``wce_top``
+     - sign-off run on top-e15's layout with ``--only lock,crossings,layout,timing,levels,goals`` (``-j 8``, own ``--out``, 3 h 15 min, alone); DRC, LVS and the function groups left out
+     - +37.2
+     - 0.0
+     - +10.2 SS, +15.1 TT, +4.7 FF
+     - 0
+     - not run
+     - no verdict (partial); every layout and timing item PASS, crossings 8 of 8; levels FAIL on the tile's report, stale by the kernel store; clock slew 34.1 ps, skew 55.0 ps; IR drop 1.06 %, 249.4 mW
+     - :doc:`top_route`
+   * - tile-s4
+     - ``wce_tile``
+     - whole sign-off run on tile-r3 at the present RTL (``-j 8 --record``, 28 min)
+     - +9.6
+     - 0.0
+     - +8.1
+     - 0
+     - 0 judged (36 of 100 windows)
+     - SIGNOFF PASS, 26 checks; ``runs/signoff.csv`` unchanged; 10.02 mW
+     - :doc:`top_route`
+   * - flat-e16
+     - both
+     - flat timing on top-e15's final views (``FLAT_JOBS=1``, 4,013 s, beside tile-s4 and top-s10's first hour)
+     - +9.7 flat (inside ``u_tile_00``)
+     - 0.0 flat
+     - +17.0 SS, +11.3 FF; shift +22.5 SS, +8.0 FF
+     - not run
+     - not run
+     - FLAT TIMING PASS; clock 465.0 to 549.0 ps at SS over 76,635 sinks, skew 84.0 ps SS, 75.9 ps FF; stall +92.5 ps setup, +127.9 ps hold at worst
+     - :doc:`top_route`
    * - flat-e14
      - both
      - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)
