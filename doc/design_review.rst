@@ -87,8 +87,9 @@ the outline, the tile pin count and the IR-drop split were recomputed and held.
        598 ps with the 5 % late derate, over the 595 ps cap.
      - medium
      - 380 ps at the top and 165 ps in the tile, LVT clock buffers and gates.
-     - the flat timing script at SS, run flat-e14 (468.3 to 561.5 ps, skew
-       93.2 ps; the tile pins reach 388.8 ps against the 380 ps share)
+     - the flat timing script at SS, run flat-e16 (465.0 to 549.0 ps, skew
+       84.0 ps; the tile pins reach 376.5 ps against the 380 ps share, run
+       top-e15)
    * - R11
      - Hold repair at the 1,636 macro inputs was not budgeted (about 8,000
        buffers).
@@ -96,7 +97,7 @@ the outline, the tile pin count and the IR-drop split were recomputed and held.
      - Macro clocks arrive 0 to 50 ps before their launch registers. Pin
        channels are sized for about five buffers an input.
      - top clock-tree run top-c2 (every SRAM clock 11.5 to 34.5 ps ahead of
-       its launch registers, 1,773 hold buffers) and sign-off run top-s7 (hold
+       its launch registers, 1,773 hold buffers) and sign-off run top-s10 (hold
        met at SS, TT and FF)
    * - S1
      - A result stall in the cycle after a kernel row fetch lets the ungated

@@ -7,14 +7,12 @@ sixteen placed copies of the hardened tile ``wce_tile``, eight
 banks. You instantiate ``wce_top`` alone. The tile views are delivered as well,
 because flat timing and the power grid of the block need them.
 
-The tile's present layout has passed a whole sign-off run (run tile-s3, on
-run tile-r3, with the figures of tile-s2). The top of the present RTL is
-routed and repaired by three rounds of an ECO (runs top-r8 and top-e15), and
-its hand-off views are built from that layout; it has not yet passed a
-sign-off run. The top's last sign-off (run top-s7) and flat timing (run
-flat-e14) were on a layout of the RTL before commit ``0c26476``, which changed
-the top's ring node and kernel store. Figures of the top below come from
-top-e14's layout unless a run says otherwise. Every measured figure below
+The tile's present layout has passed a whole sign-off run at the present RTL
+(run tile-s4, on run tile-r3, with the figures of tile-s2). The top of the
+present RTL is routed and repaired by three rounds of an ECO (runs top-r8 and
+top-e15), its hand-off views are built from that layout, and its whole
+sign-off run passes (run top-s10), as does the project's flat timing of both
+levels (run flat-e16). Every measured figure below
 comes from a run named in the project's table of runs. The cell and flop counts in the specification come
 from the flow's synthesis, and every SRAM figure rests on the kit's
 typical-only abstract views. Note that ``make signoff`` has not yet rebuilt
@@ -57,7 +55,7 @@ is ``wce_tile`` or ``wce_top``.
      - tile: built (run tile-r3); top: built (run top-e15)
    * - sign-off reports
      - ``build/signoff/<level>/``, timing among them
-     - tile: SIGNOFF PASS (run tile-s3); top: not run on the present RTL
+     - tile: SIGNOFF PASS (run tile-s4); top: SIGNOFF PASS (run top-s10)
 
 The SRAMs are the kit's abstract macros. The kit provides their LEF and a
 typical-only Liberty view and no layout. The constraints derate their cell
@@ -107,11 +105,10 @@ The clock insertion of ``clk`` must not exceed 595 ps from the ``clk`` pin to
 any flop or SRAM, tiles included. The block splits it into 165 ps inside each
 tile and 380 ps at the top to the tile clock pins, which reads about 572 ps
 with the 5 % late derate. The skew over tiles, top flops and SRAMs is at most
-100 ps. On the layout of run top-e14 the clock reaches its 76,601 sinks 468.3
-to 561.5 ps after the pin at SS, with 93.2 ps of skew (run flat-e14). The tile
-clock pins are reached at 367.8 to 388.8 ps, over the 380 ps share at the
-latest tiles, and the tile's own tree adds 111.1 to 160.1 ps (runs top-e14 and
-tile-s2). Use the insertion that the sign-off timing reports measure to
+100 ps. On the layout of run top-e15 the clock reaches its 76,635 sinks 465.0
+to 549.0 ps after the pin at SS, with 84.0 ps of skew (run flat-e16). The tile
+clock pins are reached at 355.4 to 376.5 ps, within the 380 ps share, and the
+tile's own tree adds 111.1 to 160.1 ps (runs top-e15 and tile-s2). Use the insertion that the sign-off timing reports measure to
 balance the block against the neighbouring NPU partitions.
 
 Resets
@@ -259,9 +256,9 @@ Each tile has its power pins on M5, and the top's grid joins them.
 The static IR drop must stay within 3 % per rail inside the block, measured
 from its M8 and M9 straps. The budget is split into 1.0 % in the tiles and
 2.0 % at the top, because their drops add, and sign-off measures 0.23 % in
-the tile and 1.08 % at the top (runs tile-r2 and top-s7). The drop in your own
+the tile and 1.06 % at the top (runs tile-r2 and top-s10). The drop in your own
 grid above the block comes on top of that. For IR analysis, count 5 mW for each
 ``fakeram_256x128`` and 8 mW for each ``fakeram7_256x256`` at full rate, which
 is 56 mW for the ten macros. Sign-off's power on the testbench's sustained
-workload at TT is 249.3 mW for the block, with each tile at its own 10.02 mW
-and the macros at these estimates (runs top-s7 and tile-s2).
+workload at TT is 249.4 mW for the block, with each tile at its own 10.02 mW
+and the macros at these estimates (runs top-s10 and tile-s4).

@@ -742,6 +742,16 @@ stage, and the DRC column gives sign-off's count of judged markers.
      - not run
      - FLAT TIMING PASS; clock 465.0 to 549.0 ps at SS over 76,635 sinks, skew 84.0 ps SS, 75.9 ps FF; stall +92.5 ps setup, +127.9 ps hold at worst
      - :doc:`top_route`
+   * - top-s10
+     - ``wce_top``
+     - whole sign-off run on top-e15's layout at the present RTL, after tile-s4 (``-j 8 --record``, 4 h 47 min; its first hour beside tile-s4 and flat-e16)
+     - +37.2
+     - 0.0
+     - +10.2 SS, +15.1 TT, +4.7 FF
+     - 0
+     - none judged (687 of 3,432 windows); routing and lvs clean
+     - SIGNOFF PASS (29 passed); 0 slew pins; clock slew 34.1 ps; skew 55.0 ps; IR drop 1.06 %, 249.4 mW
+     - :doc:`top_route`
    * - flat-e14
      - both
      - flat timing on top-e14's final views with the tile's; beside sign-off run top-s7 every session was ended by the memory killer (FLAT TIMING FAIL), then alone (1,623 s)

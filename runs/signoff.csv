@@ -19,18 +19,18 @@ wce_top,bench_channel_cycles_5x5,384
 wce_top,bench_channel_cycles_5x5_c1,32
 wce_top,bench_channel_cycles_7x7,864
 wce_top,bench_multipliers,6
-wce_top,cell_area_um2,4878.64
+wce_top,cell_area_um2,4987.34
 wce_top,channel_rate_5x5,1
 wce_top,channel_rate_7x7,1
-wce_top,core_area_um2,332664
-wce_top,die_area_um2,337704
-wce_top,excepted_endpoints,420
+wce_top,core_area_um2,332703
+wce_top,die_area_um2,337743
+wce_top,excepted_endpoints,804
 wce_top,exceptions,14
-wce_top,hold_slack_ns,0.007214
+wce_top,hold_slack_ns,0.004652
 wce_top,max_delays_ns,10.943
 wce_top,period_ns,0.943
-wce_top,power_mw,249.347
-wce_top,setup_slack_ns,0.023752
-wce_top,synth_cells,25463
-wce_top,timed_endpoints,29276
-wce_top,wire_length_um,1.07891e+06
+wce_top,power_mw,249.444
+wce_top,setup_slack_ns,0.037155
+wce_top,synth_cells,25900
+wce_top,timed_endpoints,29814
+wce_top,wire_length_um,1.06734e+06

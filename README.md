@@ -10,24 +10,21 @@ top level (`wce_top`) with ten SRAM macros.
 ![Routed top level, the metal layers of run top-e15's GDS](runs/top_final.png)
 
 The tile (`wce_tile`) is signed off: a whole sign-off run with the flow's
-own clock tree reads SIGNOFF PASS (run tile-s2). The top (`wce_top`) is built
-on that tile's views with a clock trunk of the project's own, routed in detail
-and repaired by three rounds of an ECO on the extracted top. The layout of run
-top-e14 read SIGNOFF PASS in its whole sign-off run (run top-s7: setup
-+23.8 ps and hold +7.2 ps at worst, no pin over its slew or capacitance limit,
-routing, DRC, LVS and IR drop clean), and the project's flat timing passes on
-it (run flat-e14: clock insertion 468.3 to 561.5 ps at SS against 595 ps,
-skew 93.2 ps). That layout was built from the RTL before commit `0c26476`,
-which changed the top's ring node and kernel store. The top of the present RTL
-is laid out and repaired, with all of its hand-off views built (run top-e15),
-and has not yet passed a whole sign-off run (see Status).
+own clock tree reads SIGNOFF PASS at the present RTL (run tile-s4, on the
+layout of run tile-r3). The top (`wce_top`) is built on that tile's views with
+a clock trunk of the project's own, routed in detail and repaired by three
+rounds of an ECO on the extracted top (run top-e15). Its whole sign-off run
+reads SIGNOFF PASS (run top-s10: setup +37.2 ps and hold +4.7 ps at
+worst, no pin over its slew or capacitance limit, routing, DRC, LVS and IR
+drop clean), and the project's flat timing passes on it (run flat-e16: clock
+insertion 465.0 to 549.0 ps at SS against 595 ps, skew 84.0 ps).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s2, tile-r2 |
-| core clock, top | as above | sign-off on top-e14 (three ECO rounds): setup +23.8 ps at SS, outputs +118.4 ps; hold +8.9 ps at SS, +15.8 ps at TT, +7.2 ps at FF; met, SIGNOFF PASS (top-s5 on top-e13: +7.2 ps, +3.1 ps) | top-s7, top-s6, top-s5 |
+| core clock, tile | 943 ps at SS, 5 % OCV, 28 ps uncertainty; hold at FF | setup +9.6 ps, hold +8.1 ps, routed and extracted, SIGNOFF PASS with the flow's own clock tree (stock tree: +34.0 ps, +7.9 ps) | tile-s4, tile-s2, tile-r2 |
+| core clock, top | as above | sign-off on top-e15 (three ECO rounds): setup +37.2 ps at SS, outputs +121.5 ps; hold +10.2 ps at SS, +15.1 ps at TT, +4.7 ps at FF; met, SIGNOFF PASS (top-s7 on top-e14, the RTL before commit `0c26476`: +23.8 ps, +7.2 ps) | top-s10, top-s7 |
 | throughput, 7x7 at 16 channels | 864 cycles per output channel | 864 | bench `test=workload` |
 | throughput, 5x5 at 16 channels | 384 cycles per output channel | 384 | bench `test=workload` |
 | 5x5 floor at one input channel | 32 cycles per output channel | 32 | bench `test=floor` |
@@ -35,11 +32,11 @@ and has not yet passed a whole sign-off run (see Status).
 | tile outline | square, 58 % starting utilization | 97.74 um square, 57.9 % | tile-r1 |
 | top outline | height at most 1.3 x width, 52 % | 514.35 x 656.64 um (1.277), 52.0 % | top-r8 |
 | SLVT share | at most 32 % of cells per level | `scripts/vt_share.tcl` on the final databases: tile 17.6 % of 41,703 cells, top 3.6 % of 36,026 | tile-r3, top-e15 |
-| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e14's final views: 468.3 to 561.5 ps at SS over 76,601 sinks, met (top-e13: 559.1 ps); tile pins 367.8 to 388.8 ps in top-e14's final stage report, over the plan's 380 ps at the latest tiles; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e14, top-e14, tile-s2 |
-| clock skew | 100 ps | tile 45 ps (sign-off); flat 93.2 ps at SS and 83.9 ps at FF on top-e14's final views, met; sign-off's own figure at the top 74.6 ps | tile-r2, flat-e14, top-s7 |
-| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +210.1 ps at SS, hold +109.3 ps at FF at worst, every tile positive; the flat run passes | flat-e14 |
-| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.08 % (7.5 mV) | tile-r2, top-s6 |
-| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.3 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s6 |
+| clock insertion | 595 ps from the top's pin, tiles included; tile pins at most 380 ps | flat timing script on top-e15's final views: 465.0 to 549.0 ps at SS over 76,635 sinks, met (top-e14: 561.5 ps); tile pins 355.4 to 376.5 ps in top-e15's final stage report, met; the tile's own clock tree paths 111.1 to 160.1 ps at SS from its view (plan: 165 ps) | flat-e16, top-e15, tile-s2 |
+| clock skew | 100 ps | tile 45 ps (sign-off); flat 84.0 ps at SS and 75.9 ps at FF on top-e15's final views, met; sign-off's own figure at the top 55.0 ps | tile-r2, flat-e16, top-s10 |
+| stall into every tile | positive slack at SS and FF | flat, through the tiles' stall pins to their clock-gate enables: setup +92.5 ps at SS (`u_tile_33`), hold +127.9 ps at FF at worst, every tile positive; the flat run passes | flat-e16 |
+| static IR drop | 1.0 % tile, 2.0 % top | tile 0.23 %, top 1.06 % (7.4 mV) | tile-r2, top-s10 |
+| power (workload, TT) | reported | tile 10.35 mW (10.02 mW with the flow's own tree, tile-c28); top 249.4 mW with each tile at its own 10.02 mW and the SRAMs at their stated estimates | tile-r2, tile-c28, top-s10 |
 
 Cell counts at synthesis: the tile has 39,868 cells and 4,458 flops, against
 the plan's estimate of 25,000, and the top 25,926 cells and 5,494 flops
@@ -75,9 +72,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 The scan shift simulation runs as `bash scripts/scan_shift.sh` once both final
 netlists exist.
-A whole sign-off run of the top takes about 2 h 40 min and over 41 GB of
-memory (runs top-s1, top-s8), so run nothing beside it: run top-s8 was ended
-by the memory killer with a 2 GB simulation beside it.
+A whole sign-off run of the top takes about 2 h 40 min to 4 h 47 min at
+`-j 8` and over 41 GB of memory (runs top-s1, top-s8, top-s10), so run
+nothing large beside it: run top-s8 was ended by the memory killer with a
+2 GB simulation beside it.
 
 `make` redoes a stage only when the content of its inputs changes. Every stage
 writes its database and reports under `build/`.
@@ -95,20 +93,13 @@ writes its database and reports under `build/`.
 Open items and known weaknesses, each with the run that measured it:
 
 - The top of the present RTL (commit `8d9158e`) is routed (run top-r8) and
-  repaired by three rounds of the ECO (run top-e15): its final stage reads
-  WNS +38.6 ps, TNS 0 and hold +6.3 ps at FF on its own extraction, with no
-  pin over its slew or capacitance limit and no router marker. `make handoff`
-  wrote all of its views. It has not passed a whole sign-off run: run top-s8
-  passed every item up to the supply grid except crossings, whose entry for
-  the ring node's held read data named the flops before commit `0c26476`
-  (renamed since), and was then ended by the memory killer in its DRC.
-  The flat timing on this layout has not run alone (run flat-e15: only the
-  shift-mode SS session finished, hold +22.5 ps, skew 84.0 ps); its scan
-  shift, SLVT share and four-state check on the RTL pass. The figures of the
-  top in the table above, but for its outline and SLVT share, are those of
-  top-e14, built from the RTL before commit `0c26476`. The tile, whose RTL
-  did not change, was built again on this machine to the same figures and
-  signed off again (runs tile-r3, tile-s3).
+  repaired by three rounds of the ECO (run top-e15), and `make handoff` wrote
+  all of its views. Its whole sign-off run reads SIGNOFF PASS (run top-s10,
+  4 h 47 min, alone but for the flat timing in its first hour), with the
+  tile's sign-off run again at the present RTL (run tile-s4), since the
+  tile's sign-off simulates the tile inside the top's RTL. The flat timing passes on
+  it (run flat-e16), as do its scan shift, SLVT share and the four-state
+  check on the RTL (run flat-e15).
 - `make signoff` has not yet run from a clean checkout through the top. The
   last such build (run clean-2) came out byte-identical to the build of
   top-e14 up to the top's global routing and was then ended by the memory
@@ -119,8 +110,8 @@ Open items and known weaknesses, each with the run that measured it:
   under it; on top-e14's they were 367.8 to 388.8 ps, over it at the latest
   tiles, with the flat insertion within its 595 ps (run flat-e14).
 - Sign-off's DRC deck checks a draw of the 10 um windows, as the tool does for
-  a die of this size: 687 of the top's 3,432 (run top-s7) and 36 of the
-  tile's 100 (run tile-s2). It did not check the other windows.
+  a die of this size: 687 of the top's 3,432 (run top-s10) and 36 of the
+  tile's 100 (run tile-s4). It did not check the other windows.
 - The four-state check (`make xcheck`, `scripts/xcheck.sh`) runs on the RTL.
   It compiles the top's RTL file list with the project's models of the
   clock-gate cell and the SRAMs, takes no netlist, and passes 4 of 4 seeds
